@@ -1,0 +1,460 @@
+.. ===========================================================================
+.. specification.rst : pan_mask datasheet and implementation plan
+.. ===========================================================================
+
+========================================
+pan_mask card-number masking engine
+========================================
+
+1. Design
+=========
+
+``pan_mask`` finds payment card numbers (PANs) in the TCP and UDP payloads of
+one 100GbE port and overwrites their digits, byte for byte, before the packet
+leaves. It is one flat block in ASAP7, timed at 1.125 GHz (888.9 ps) on the
+core clock ``clk``. Packets enter and leave as 128-bit AXI4-Stream and are
+stored whole, so the L4 checksum can be corrected for the masked bytes before
+the header leaves. Control and status are on an AHB-Lite slave clocked by the
+fabric clock ``hclk``.
+
+The size is set by the parameter ``TRACKER_SLOTS`` (36 to 48). It was chosen
+at the first synthesis to bring the block nearest 48,000 cells; the setting
+and the count are recorded in section 10.
+
+2. Function
+===========
+
+2.1 Candidates and masking
+--------------------------
+
+Only bytes of the L4 payload are examined. A byte is a *digit* (0x30 to
+0x39), a *separator* (0x20 or 0x2D) or *other*. A *run* is a sequence of
+digits in which single separators may stand between digits. A run begins at
+a digit. It ends at an other byte, or at a separator that follows a
+separator. A separator before the first digit of a run is ignored, and a
+separator after the last digit is not part of the run.
+
+When a run ends, every suffix of 13 to 19 digits that ends at its last digit
+is tested with the Luhn check. The longest suffix that passes is the match.
+Every digit of the match except its last four is replaced by ``*`` (0x2A).
+Separators are never changed. One run end gives at most one match.
+
+The end of the payload does not end a run. A run that is open there is
+tested as if it ended there, and its state is saved for the flow (section
+2.3). Bytes after the payload end (Ethernet padding) are never examined.
+
+2.2 Frames and classes
+----------------------
+
+Ethernet II frames with up to two VLAN tags (0x8100 or 0x88A8) are parsed.
+Frames carry no FCS. The classes are given in the following table. Only
+*eligible* frames are examined; every other frame passes unchanged and is
+counted in ``FRAMES_PASSED``.
+
+.. table:: Frame classes
+
+   =================  ===================================================================
+   Class              Condition
+   =================  ===================================================================
+   eligible TCP/UDP   IPv4 (version 4, IHL 5 to 15, not a fragment) or IPv6 (version 6,
+                      next header 6 or 17), protocol TCP (6) with data offset 5 to 15,
+                      or UDP (17), and the L4 header lies inside the frame
+   not IP             EtherType after the tags is neither 0x0800 nor 0x86DD
+   fragment           IPv4 with MF set or a fragment offset other than zero
+   other protocol     IPv4 protocol or IPv6 next header other than 6 and 17
+   bad header         wrong IP version, IHL under 5, TCP data offset under 5, IP length
+                      shorter than the IP and L4 headers, or a frame that ends before
+                      the end of its L4 header
+   =================  ===================================================================
+
+The payload starts after the L4 header. It ends at the end given by the IP
+length (IPv4 total length, IPv6 payload length plus 40), or at the end of the
+frame if that comes first. An IPv4 header checksum is not checked.
+
+The longest frame is 9,216 bytes (576 beats). Beats beyond it are accepted
+and dropped, the stored frame is closed with TLAST on its 576th beat, and
+``FRAMES_TRUNCATED`` counts the event. After ``rst_n``, beats up to and
+including the first TLAST are dropped and counted in ``BEATS_DROPPED``,
+because the tail of a frame cut by the reset cannot be parsed.
+
+2.3 Flow carry
+--------------
+
+``s_axis_tuser`` carries a 9-bit flow index on the first beat of a frame.
+For each of the 512 flows the block keeps the state of the run that was open
+at the payload end of the flow's last packet with a payload: whether a run
+is open, whether its last byte was a separator, and its last digits (up to
+18). The payload of the next packet of that flow continues the run. Digits of
+an earlier packet count towards length and Luhn sum, but are never masked,
+because they have been sent. A packet without payload leaves the flow state
+unchanged. A pass-through frame leaves every flow state unchanged.
+
+The state that the tracker holds belongs to the flow of the last packet that
+had a payload. A packet whose flow equals that flow continues from the
+tracker itself, however many packets without payload came between. Any
+other packet with a payload starts from its flow's saved state. After
+``rst_n`` the table is cleared (256 cycles), and every flow starts with no
+open run.
+
+2.4 Checksum
+------------
+
+A masked byte changes the L4 checksum. The block accumulates, for each
+masked byte of value ``d``, the term ``d - 0x2A`` weighted by 256 when the
+byte's offset from the start of the frame is even and by 1 when it is odd
+(the L4 header always starts at an even offset). The sum is folded to 16
+bits with end-around carry, giving ``D``. The new checksum is
+``~(~C + ~D)`` in one's-complement arithmetic, where ``C`` is the checksum
+received (RFC 1624, equation 3). A result of 0x0000 is sent as 0xFFFF, which
+is the same value in one's complement. A UDP checksum of zero (no checksum)
+stays zero. A frame in which no byte was masked is not changed at all. The
+IPv4 header checksum is not affected, since lengths stand.
+
+2.5 Ordering
+------------
+
+Frames leave in the order in which they entered, with the same length and
+TKEEP, and with the TUSER of their first beat on every beat. The block is
+store-and-forward: the first beat of a frame leaves after its last beat has
+entered. Without contention, the first beat leaves at most 16 cycles after
+the last beat entered.
+
+3. Ports and registers
+======================
+
+Ports, their timing and the register map are given in the interface
+specification (``doc/interface.rst``).
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The three clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  ==========  ====================  ===================================
+   Clock         Period      Uncertainty (s / h)   Domain
+   ============  ==========  ====================  ===================================
+   ``clk``       888.9 ps    27 / 8 ps             datapath, macros, memory BIST
+   ``hclk``      2.0 ns      27 / 8 ps             AHB registers
+   ``scan_clk``  5.0 ns      27 / 8 ps             every scan flop in shift mode
+   ============  ==========  ====================  ===================================
+
+4.2 Modes
+---------
+
+Four timing modes are signed off.
+
+.. table:: Modes
+
+   ===========  ============================================  ===================
+   Mode         Case analysis                                 Clocks
+   ===========  ============================================  ===================
+   ``func``     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0  ``clk``, ``hclk``
+   ``shift``    ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0  ``scan_clk``
+   ``capture``  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0  ``clk``, ``hclk``
+   ``mbist``    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1  ``clk``, ``hclk``
+   ===========  ============================================  ===================
+
+Whenever ``test_mode`` is high the macros are idle: ``ce_in``, ``we_in``,
+``wen_in`` and ``ren_in`` are held low and their clock gates are closed.
+
+4.3 Resets
+----------
+
+Each clock domain has its own reset. Every flop uses a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Every clock-gate enable
+is forced on during its domain's reset, so that gated registers are reset
+too.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. ``s_axis_tready`` is low at once while ``rst_n`` is
+low, and stays low until the flow table has been cleared, 256 cycles after
+the synchronized release. A core reset alone empties the packet buffer and
+the descriptor queue, loses every stored frame, clears the flow table and
+the counters, and ends any BIST run. ``m_axis_tvalid`` is low during the
+reset. On the AHB side, an access to a core register (``0x010`` and above)
+while the core is in reset, or that is waiting when the core enters reset,
+completes with an ERROR response. Registers in the ``hclk`` domain stay
+accessible.
+
+``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB
+requires, so the slave takes it as a synchronous input and accepts a
+transfer in the first cycle after reset. During ``hresetn`` the slave drives
+``s_ahb_hreadyout`` high and ``s_ahb_hresp`` low. An AHB reset alone returns
+``CONTROL`` to its reset value and abandons any access in progress. The core
+keeps passing traffic. A handshake that the core side had started completes
+on that side, and the next access starts cleanly.
+
+.. table:: Minimum reset lengths
+
+   ===========  =============  ===========================================================
+   Reset        Minimum low    Reason
+   ===========  =============  ===========================================================
+   ``rst_n``    4 ``clk``      two synchronizer stages, one cycle of synchronous reset,
+                cycles         and one for the reset register tree; the flow-table clear
+                               then runs on its own
+   ``hresetn``  2 ``hclk``     one cycle to reset the AHB side, one for the request line to
+                cycles         reach the core side's synchronizer input
+   ===========  =============  ===========================================================
+
+4.4 Tester timing
+-----------------
+
+In shift mode ``scan_clk`` runs at 200 MHz. The tester drives ``scan_in``
+half a shift period (2.5 ns) after the shift edge and strobes ``scan_out`` at
+the end of the period. ``scan_en`` and ``test_mode`` change only in a tester
+cycle with no ``scan_clk`` pulse and with ``clk`` low, at least 2 ns after
+the last group's shift clock has fallen, because ``scan_en`` selects the
+clock muxes. Capture cycles use ``clk`` at 888.9 ps.
+
+5. Pipeline
+===========
+
+5.1 Stages
+----------
+
+The core pipeline never stalls. A beat accepted at clock edge 0 is held in
+the register of each stage at the edge given in the following table.
+
+.. table:: Core pipeline
+
+   =====  ====================  ===============================================================
+   Edge   Unit                  Work
+   =====  ====================  ===============================================================
+   0      ``ingress_port``      beat captured at the notch corner; credits, drop and truncation
+   1      ``header_walker``     payload lanes, payload end, checksum position, class, flow read
+   2      ``classifier``        per-lane digit and separator flags, values, doubled values
+   3      ``classifier``        run ends and segments, ranks, Luhn prefix sums, digit ordinals
+   4      ``tracker_ring``      new starts compacted and rotated onto the ring; flow state
+                                expanded; broadcast registers
+   5      ``tracker_ring``      slot update and candidate test (one-cycle loop)
+   6      ``match_select``      longest valid suffix for each test event; mask range
+   7      ``mask_window``       overwrite bits set; masked byte sums; final beats queued
+   8      ``checksum_unit``     one's-complement delta accumulated
+   9      ``checksum_unit``     new checksum; header mask word queued with the frame end
+   10     ``mask_store``        last mask word written; frame released
+   11-14  ``egress_stage``      buffer and mask read, overwrite, checksum substitution, output
+   =====  ====================  ===============================================================
+
+The beat is written to the packet buffer from edge 1. The first beat of a
+released frame leaves 14 or 15 cycles after its last beat entered, against
+the limit of 16.
+
+5.2 Test events
+---------------
+
+Per beat the classifier forms the runs' segments. A *test event* is a run
+end, or the payload end with a run open. A beat can hold two test events of
+runs with 13 or more digits: an end in lanes 0 to 2 and a 13-digit run
+inside the beat. The classifier therefore reports two events a beat. Event 0
+is the first test event of the beat, and closes the run that was open at the
+beat's start, or a run that starts in the beat. Event 1 is the first later
+test event whose run has 13 or more digits inside the beat. Shorter runs
+between them cannot match.
+
+Each digit of a frame has an ordinal (its count from the first payload
+digit of the frame, modulo 64). Digits carried from an earlier packet have
+negative ordinals, which no byte of the frame has. A match is given as the
+ordinal range ``E - L + 1`` to ``E - 4``, where ``E`` is the ordinal of the
+run's last digit and ``L`` the match length.
+
+5.3 Tracker slots
+-----------------
+
+Each digit starts a candidate. The ring has ``TRACKER_SLOTS`` slots, and
+each new digit takes the next slot in turn. A slot keeps its start's digit
+count and both Luhn parity sums modulo 10: ``SE`` doubles the digits at odd
+positions counted from the start, ``SO`` those at even positions. At a test
+event a slot of length ``L`` passes when ``L`` is 13 to 19 and the sum
+``SE`` (``L`` odd) or ``SO`` (``L`` even) is zero. A slot dies when its count
+passes 19 or its run ends. At most 19 starts are live and 16 new digits
+arrive in one beat, so 35 slots are the minimum and throughput does not
+depend on the count.
+
+A new start is written into its slot as if it had existed before the beat,
+with its count and sums set to minus its exclusive prefix values; the same
+update then serves every slot. The prefix sums are registered at edge 4 and
+copied into one register set for each group of eight slots, so that the loop
+inside a slot is a select, a modulo-10 add and the slot register.
+
+The tracker also keeps the last 18 digits of the open run, which it saves to
+the flow table at the payload end. When a packet's state is loaded, the
+saved digits are expanded into a slot each, with both parity sums, in the
+cycle before the first payload beat reaches the slots.
+
+5.4 Flow table access
+---------------------
+
+The table is read when the header walker sees the second beat of a frame
+that has a third beat and is still a TCP or UDP candidate, and whose flow
+differs from the flow that the tracker will hold. The data arrives before
+the first payload beat (beat 2 or later) reaches edge 4. A write is formed
+at the payload end and held in a write register until its macro is free;
+reads have priority. A read of a flow whose write is still held is served
+from the write register. Both cases of a write formed after the read cannot
+occur, because a different flow's packet with a payload (three beats at
+least) must stand between two packets of one flow for a read to be made.
+
+6. Memories
+===========
+
+6.1 Organisation
+----------------
+
+The eleven macros are the kit's fake memories, each behind its own wrapper
+with a memory BIST collar.
+
+.. table:: Macros
+
+   =============  ======================  =====  ===================================================
+   Use            Macro                   Count  Organisation
+   =============  ======================  =====  ===================================================
+   packet buffer  ``fakeram_256x128``     6      3 banks of 2 macros; a 256-bit word is two beats;
+                                                 1,536 beats (24 KB)
+   overwrite bits ``fakeregfile_128x64``  3      one bit a byte; mask macro j beside bank j
+   flow state     ``fakeram_256x128``     2      512 flows of 128 bits, macro chosen by flow bit 0
+   =============  ======================  =====  ===================================================
+
+A beat address ``a`` (0 to 1,535) selects bank ``a[10:9]``, word ``a[8:1]``
+and macro ``a[0]`` of the buffer, and word ``a[8:2]`` and bits
+``16*a[1:0]`` to ``16*a[1:0]+15`` of mask macro ``a[10:9]``. Frames are
+packed at beat granularity.
+
+The buffer is written on even cycles and read on odd cycles. Each macro of a
+bank has its own enable, so frames with an odd number of beats still sustain
+one beat per cycle. The mask macros are written with their bit mask, one
+word a cycle, merging every pending beat of that word. A mask write waits a
+cycle when the read port addresses the same word in that cycle, because a
+1R1W macro does not define read data during a write to the same word.
+
+6.2 Descriptors and header mask bits
+------------------------------------
+
+Header bytes are never masked, so the mask bits of a frame's first two beats
+carry its descriptor fields. A frame's payload starts at byte 42 or later,
+and beat 1 (bytes 16 to 31) is always header.
+
+.. table:: Descriptor fields
+
+   ===============  ==========================================  ============================
+   Field            Place                                       Written
+   ===============  ==========================================  ============================
+   flow index       mask bits 0 to 8 of beat 0                  when beat 0 is final
+   checksum word    mask bits 9 to 14 of beat 0 (byte offset/2) when beat 0 is final
+   new checksum     mask bits 0 to 15 of beat 1 (0: no rewrite) at the frame's end (edge 10)
+   length           length queue: beats (10 bits), bytes in the  at the last beat (edge 0)
+                    last beat (5 bits)
+   ===============  ==========================================  ============================
+
+The length queue has 160 entries, enough for a 9,216-byte frame followed by
+60-byte frames at one beat per cycle: the long frame leaves about 590 cycles
+after its first beat, while 148 short frames arrive. Credits are taken at
+admission. A frame takes a length-queue credit with its first beat and a
+buffer credit with every beat, and ``s_axis_tready`` falls when either runs
+out. Credits return as the egress sends.
+
+6.3 Models
+----------
+
+The kit's simulation models OR each write into the old word, and the model
+of ``fakeregfile_128x64`` has the ports of a single-port memory. The project
+writes its own models of both macros with plain writes and the LEF's ports.
+The register-file model returns X on a read of a word written in the same
+cycle. A stuck-bit variant, selected by the testbench, serves the BIST test.
+
+6.4 Memory BIST
+---------------
+
+With ``mbist_en`` high and ``test_mode`` low, memory BIST runs March C-
+(``⇕w0 ⇑r0w1 ⇑r1w0 ⇓r0w1 ⇓r1w0 ⇕r0``) on all eleven macros in parallel at the
+core clock. ``s_axis_tready`` is low during the run. The result is on
+``mbist_done`` and ``mbist_fail``, which hold until ``mbist_en`` falls, and
+in ``STATUS``. Each macro clock pin is gated by its access enable, because
+the kit's Liberty charges energy on every clock edge. The buffer contents
+are lost, so a core reset must follow a BIST run before traffic.
+
+7. Floorplan
+============
+
+The outline is L-shaped. The MAC and PCS occupy the north-east notch, a
+quarter of the bounding box (half its width and half its height). The trial
+bounding box is 230 um square, sized from the estimated final cell area
+(8,800 um2) and the macros (12,080 um2) at 53% of the L area. Utilisation is
+judged on the final routed layout: standard cells (taps included, fill and
+decap excluded) and macros over the L-shaped core area, 53% within one
+point. The outline is fixed at RTL freeze.
+
+The placement follows the data flow from the notch corner to the south
+edge. Ingress pins lie on both inner edges of the notch within 40 um of its
+corner. The ingress register, header walker, classifier, tracker ring and
+match logic form a hub just west and south-west of the corner. The six
+buffer macros stand upright in a row across the south arm, in three mirrored
+pairs with a shared pin channel, at least 12 um above the south edge. The
+egress stage and its pins use the strip below them. Each mask macro sits at
+the top of its bank's channel. The flow-state macros lie along the north
+edge of the west arm. AHB registers, memory BIST and test logic lie along
+the west edge near their pins.
+
+8. Clock, scan and power
+========================
+
+8.1 Clocks and scan groups
+--------------------------
+
+Each of the four shift groups has a clock mux that selects ``clk`` in
+``func``, ``capture`` and ``mbist``, and a delayed copy of ``scan_clk`` in
+``shift``. The AHB flops have a fifth mux, which selects ``hclk`` or the
+shift clock of group 0, and belong to group 0; its shift input gets a
+matched delay. The copies are staggered by 400 ps a group (0, 400, 800 and
+1,200 ps, 360 to 440 ps apart at the typical corner) by delay lines of kit
+cells ahead of the muxes. The trees below the muxes are balanced to one
+insertion delay in ``func``.
+
+.. table:: Shift groups
+
+   =====  =====================================================================
+   Group  Units
+   =====  =====================================================================
+   0      AHB registers, crossings, counters, memory BIST, reset control,
+          flow state
+   1      ingress port, header walker, classifier, packet buffer control
+   2      tracker ring
+   3      match select, mask window, checksum unit, mask store, egress stage
+   =====  =====================================================================
+
+The 16 chains are balanced to within one flop, each chain stays inside one
+group, and no chain ends on a synchronizer's first stage. Clock gates are
+``ICGx1`` cells with their test enable on ``scan_en``. Flops are swapped to
+``SDFH`` scan flops by the project's script.
+
+The D input of a scan flop is deselected in shift, but the kit's Liberty
+keeps an unconditional hold arc on it. The ``shift`` constraints therefore
+cut hold checks into scan-flop D pins and idle macro inputs, and keep them
+on scan inputs, clock-gate enables and non-scan flops.
+
+8.2 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps and M7, M8 and M9 straps.
+Power comes from bumps at 50 um pitch. Signals route on M1 to M7 only.
+Static IR drop must stay within 3% at 1.25 times each mode's peak power, so
+the limit at the functional workload's power is 2.4%.
+
+9. Sizes and margins
+====================
+
+The length queue and the tracker are sized in sections 5.3 and 6.2. The
+buffer holds two jumbo frames. A mask word is final 37 bytes behind the
+newest run end (19 digits and 18 separators), so the mask window holds four
+beats. The flow table needs 2 accesses for each packet of three beats or
+more, against one a cycle on each of two macros.
+
+10. Size
+========
+
+The cell count at the first synthesis and the chosen ``TRACKER_SLOTS`` are
+recorded in ``runs/``.
