@@ -440,7 +440,11 @@ on scan inputs, clock-gate enables and non-scan flops.
 --------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps and M7, M8 and M9 straps.
-Power comes from bumps at 50 um pitch. Signals route on M1 to M7 only.
+Power comes from one array of bumps at 50 um pitch, with VDD and VSS
+alternating in a checkerboard, so each rail's bumps lie 70.7 um apart on the
+diagonals and the L area of about 39,700 um2 holds about 8 bumps of each
+rail. The M8 and M9 straps run under the bump rows of their rail, and the
+bumps are the IR sources. Signals route on M1 to M7 only.
 Static IR drop must stay within 3% at 1.25 times each mode's peak power, so
 the limit at the functional workload's power is 2.4%.
 
