@@ -321,49 +321,77 @@ module pan_mask #(
   logic         cl_payload_end;
   logic         cl_load;
   logic [15:0]  cl_digit;
-  logic [15:0]  cl_separator;
   logic [63:0]  cl_value;
   logic [95:0]  cl_ordinal;
-  logic [15:0]  cl_close;
-  logic [4:0]   cl_ordinal_base;
+  logic [4:0]   cl_count;
+  logic [63:0]  cl_ranked;
+  logic [63:0]  cl_sum_even;
+  logic [63:0]  cl_sum_odd;
+  logic         cl_break_any;
+  logic [4:0]   cl_break_first;
+  logic [4:0]   cl_break_last;
+  logic         cl_lead_clear;
+  logic         cl_lead_separator;
+  logic         cl_tail_digit;
+  logic         cl_tail_separator;
+  logic         cl_second_valid;
+  logic         cl_second_break;
+  logic [1:0]   cl_second_start;
+  logic [4:0]   cl_second_end;
+  logic [5:0]   cl_ordinal_base;
+  logic [2:0]   cl_frame_digits;
 
   classifier u_classifier (
-    .clk            (clk_group[1]),
-    .rst            (core_reset[1]),
-    .hw_valid       (hw_valid),
-    .hw_data        (hw_data),
-    .hw_first       (hw_first),
-    .hw_last        (hw_last),
-    .hw_beat        (hw_beat),
-    .hw_addr        (hw_addr),
-    .hw_flow        (hw_flow),
-    .hw_mask_enable (hw_mask_enable),
-    .hw_payload     (hw_payload),
-    .hw_payload_end (hw_payload_end),
-    .hw_load        (hw_load),
-    .hw_cksum_word  (hw_cksum_word),
-    .hw_eligible    (hw_eligible),
-    .hw_udp         (hw_udp),
-    .hw_cksum_old   (hw_cksum_old),
-    .cl_valid       (cl_valid),
-    .cl_first       (cl_first),
-    .cl_last        (cl_last),
-    .cl_beat        (cl_beat),
-    .cl_addr        (cl_addr),
-    .cl_flow        (cl_flow),
-    .cl_mask_enable (cl_mask_enable),
-    .cl_cksum_word  (cl_cksum_word),
-    .cl_eligible    (cl_eligible),
-    .cl_udp         (cl_udp),
-    .cl_cksum_old   (cl_cksum_old),
-    .cl_payload_end (cl_payload_end),
-    .cl_load        (cl_load),
-    .cl_digit       (cl_digit),
-    .cl_separator   (cl_separator),
-    .cl_value       (cl_value),
-    .cl_ordinal     (cl_ordinal),
-    .cl_close       (cl_close),
-    .cl_ordinal_base(cl_ordinal_base)
+    .clk               (clk_group[1]),
+    .rst               (core_reset[1]),
+    .hw_valid          (hw_valid),
+    .hw_data           (hw_data),
+    .hw_first          (hw_first),
+    .hw_last           (hw_last),
+    .hw_beat           (hw_beat),
+    .hw_addr           (hw_addr),
+    .hw_flow           (hw_flow),
+    .hw_mask_enable    (hw_mask_enable),
+    .hw_payload        (hw_payload),
+    .hw_payload_end    (hw_payload_end),
+    .hw_load           (hw_load),
+    .hw_cksum_word     (hw_cksum_word),
+    .hw_eligible       (hw_eligible),
+    .hw_udp            (hw_udp),
+    .hw_cksum_old      (hw_cksum_old),
+    .cl_valid          (cl_valid),
+    .cl_first          (cl_first),
+    .cl_last           (cl_last),
+    .cl_beat           (cl_beat),
+    .cl_addr           (cl_addr),
+    .cl_flow           (cl_flow),
+    .cl_mask_enable    (cl_mask_enable),
+    .cl_cksum_word     (cl_cksum_word),
+    .cl_eligible       (cl_eligible),
+    .cl_udp            (cl_udp),
+    .cl_cksum_old      (cl_cksum_old),
+    .cl_payload_end    (cl_payload_end),
+    .cl_load           (cl_load),
+    .cl_digit          (cl_digit),
+    .cl_value          (cl_value),
+    .cl_ordinal        (cl_ordinal),
+    .cl_count          (cl_count),
+    .cl_ranked         (cl_ranked),
+    .cl_sum_even       (cl_sum_even),
+    .cl_sum_odd        (cl_sum_odd),
+    .cl_break_any      (cl_break_any),
+    .cl_break_first    (cl_break_first),
+    .cl_break_last     (cl_break_last),
+    .cl_lead_clear     (cl_lead_clear),
+    .cl_lead_separator (cl_lead_separator),
+    .cl_tail_digit     (cl_tail_digit),
+    .cl_tail_separator (cl_tail_separator),
+    .cl_second_valid   (cl_second_valid),
+    .cl_second_break   (cl_second_break),
+    .cl_second_start   (cl_second_start),
+    .cl_second_end     (cl_second_end),
+    .cl_ordinal_base   (cl_ordinal_base),
+    .cl_frame_digits   (cl_frame_digits)
   );
 
   logic         tr_valid;
@@ -372,7 +400,6 @@ module pan_mask #(
   logic [9:0]   tr_beat;
   logic [10:0]  tr_addr;
   logic [8:0]   tr_flow;
-  logic         tr_mask_enable;
   logic [5:0]   tr_cksum_word;
   logic         tr_eligible;
   logic         tr_udp;
@@ -380,57 +407,70 @@ module pan_mask #(
   logic [15:0]  tr_digit;
   logic [63:0]  tr_value;
   logic [95:0]  tr_ordinal;
-  logic [1:0]   tr_event_valid;
-  logic [11:0]  tr_event_ordinal;
-  logic [2*TRACKER_SLOTS-1:0] tr_pass;
-  logic [5*TRACKER_SLOTS-1:0] tr_length;
+  logic [6:0]   tr_length_pass0;
+  logic [5:0]   tr_last_ordinal0;
+  logic [3:0]   tr_length_pass1;
+  logic [5:0]   tr_last_ordinal1;
 
   tracker_ring #(
     .TRACKER_SLOTS (TRACKER_SLOTS)
   ) u_tracker_ring (
-    .clk              (clk_group[2]),
-    .rst              (core_reset[2]),
-    .cl_valid         (cl_valid),
-    .cl_first         (cl_first),
-    .cl_last          (cl_last),
-    .cl_beat          (cl_beat),
-    .cl_addr          (cl_addr),
-    .cl_flow          (cl_flow),
-    .cl_mask_enable   (cl_mask_enable),
-    .cl_cksum_word    (cl_cksum_word),
-    .cl_eligible      (cl_eligible),
-    .cl_udp           (cl_udp),
-    .cl_cksum_old     (cl_cksum_old),
-    .cl_payload_end   (cl_payload_end),
-    .cl_load          (cl_load),
-    .cl_digit         (cl_digit),
-    .cl_separator     (cl_separator),
-    .cl_value         (cl_value),
-    .cl_ordinal       (cl_ordinal),
-    .cl_close         (cl_close),
-    .cl_ordinal_base  (cl_ordinal_base),
-    .flow_read_data   (flow_read_data),
-    .flow_write_valid (flow_write_valid),
-    .flow_write_flow  (flow_write_flow),
-    .flow_write_data  (flow_write_data),
-    .tr_valid         (tr_valid),
-    .tr_first         (tr_first),
-    .tr_last          (tr_last),
-    .tr_beat          (tr_beat),
-    .tr_addr          (tr_addr),
-    .tr_flow          (tr_flow),
-    .tr_mask_enable   (tr_mask_enable),
-    .tr_cksum_word    (tr_cksum_word),
-    .tr_eligible      (tr_eligible),
-    .tr_udp           (tr_udp),
-    .tr_cksum_old     (tr_cksum_old),
-    .tr_digit         (tr_digit),
-    .tr_value         (tr_value),
-    .tr_ordinal       (tr_ordinal),
-    .tr_event_valid   (tr_event_valid),
-    .tr_event_ordinal (tr_event_ordinal),
-    .tr_pass          (tr_pass),
-    .tr_length        (tr_length)
+    .clk               (clk_group[2]),
+    .rst               (core_reset[2]),
+    .cl_valid          (cl_valid),
+    .cl_first          (cl_first),
+    .cl_last           (cl_last),
+    .cl_beat           (cl_beat),
+    .cl_addr           (cl_addr),
+    .cl_flow           (cl_flow),
+    .cl_mask_enable    (cl_mask_enable),
+    .cl_cksum_word     (cl_cksum_word),
+    .cl_eligible       (cl_eligible),
+    .cl_udp            (cl_udp),
+    .cl_cksum_old      (cl_cksum_old),
+    .cl_payload_end    (cl_payload_end),
+    .cl_load           (cl_load),
+    .cl_digit          (cl_digit),
+    .cl_value          (cl_value),
+    .cl_ordinal        (cl_ordinal),
+    .cl_count          (cl_count),
+    .cl_ranked         (cl_ranked),
+    .cl_sum_even       (cl_sum_even),
+    .cl_sum_odd        (cl_sum_odd),
+    .cl_break_any      (cl_break_any),
+    .cl_break_first    (cl_break_first),
+    .cl_break_last     (cl_break_last),
+    .cl_lead_clear     (cl_lead_clear),
+    .cl_lead_separator (cl_lead_separator),
+    .cl_tail_digit     (cl_tail_digit),
+    .cl_tail_separator (cl_tail_separator),
+    .cl_second_valid   (cl_second_valid),
+    .cl_second_break   (cl_second_break),
+    .cl_second_start   (cl_second_start),
+    .cl_second_end     (cl_second_end),
+    .cl_ordinal_base   (cl_ordinal_base),
+    .cl_frame_digits   (cl_frame_digits),
+    .flow_read_data    (flow_read_data),
+    .flow_write_valid  (flow_write_valid),
+    .flow_write_flow   (flow_write_flow),
+    .flow_write_data   (flow_write_data),
+    .tr_valid          (tr_valid),
+    .tr_first          (tr_first),
+    .tr_last           (tr_last),
+    .tr_beat           (tr_beat),
+    .tr_addr           (tr_addr),
+    .tr_flow           (tr_flow),
+    .tr_cksum_word     (tr_cksum_word),
+    .tr_eligible       (tr_eligible),
+    .tr_udp            (tr_udp),
+    .tr_cksum_old      (tr_cksum_old),
+    .tr_digit          (tr_digit),
+    .tr_value          (tr_value),
+    .tr_ordinal        (tr_ordinal),
+    .tr_length_pass0   (tr_length_pass0),
+    .tr_last_ordinal0  (tr_last_ordinal0),
+    .tr_length_pass1   (tr_length_pass1),
+    .tr_last_ordinal1  (tr_last_ordinal1)
   );
 
   logic         ms_valid;
@@ -450,45 +490,42 @@ module pan_mask #(
   logic [11:0]  ms_match_first;
   logic [11:0]  ms_match_last;
 
-  match_select #(
-    .TRACKER_SLOTS (TRACKER_SLOTS)
-  ) u_match_select (
-    .clk              (clk_group[3]),
-    .rst              (core_reset[3]),
-    .tr_valid         (tr_valid),
-    .tr_first         (tr_first),
-    .tr_last          (tr_last),
-    .tr_beat          (tr_beat),
-    .tr_addr          (tr_addr),
-    .tr_flow          (tr_flow),
-    .tr_mask_enable   (tr_mask_enable),
-    .tr_cksum_word    (tr_cksum_word),
-    .tr_eligible      (tr_eligible),
-    .tr_udp           (tr_udp),
-    .tr_cksum_old     (tr_cksum_old),
-    .tr_digit         (tr_digit),
-    .tr_value         (tr_value),
-    .tr_ordinal       (tr_ordinal),
-    .tr_event_valid   (tr_event_valid),
-    .tr_event_ordinal (tr_event_ordinal),
-    .tr_pass          (tr_pass),
-    .tr_length        (tr_length),
-    .ms_valid         (ms_valid),
-    .ms_first         (ms_first),
-    .ms_last          (ms_last),
-    .ms_beat          (ms_beat),
-    .ms_addr          (ms_addr),
-    .ms_flow          (ms_flow),
-    .ms_cksum_word    (ms_cksum_word),
-    .ms_eligible      (ms_eligible),
-    .ms_udp           (ms_udp),
-    .ms_cksum_old     (ms_cksum_old),
-    .ms_digit         (ms_digit),
-    .ms_value         (ms_value),
-    .ms_ordinal       (ms_ordinal),
-    .ms_match_valid   (ms_match_valid),
-    .ms_match_first   (ms_match_first),
-    .ms_match_last    (ms_match_last)
+  match_select u_match_select (
+    .clk               (clk_group[3]),
+    .rst               (core_reset[3]),
+    .tr_valid          (tr_valid),
+    .tr_first          (tr_first),
+    .tr_last           (tr_last),
+    .tr_beat           (tr_beat),
+    .tr_addr           (tr_addr),
+    .tr_flow           (tr_flow),
+    .tr_cksum_word     (tr_cksum_word),
+    .tr_eligible       (tr_eligible),
+    .tr_udp            (tr_udp),
+    .tr_cksum_old      (tr_cksum_old),
+    .tr_digit          (tr_digit),
+    .tr_value          (tr_value),
+    .tr_ordinal        (tr_ordinal),
+    .tr_length_pass0   (tr_length_pass0),
+    .tr_last_ordinal0  (tr_last_ordinal0),
+    .tr_length_pass1   (tr_length_pass1),
+    .tr_last_ordinal1  (tr_last_ordinal1),
+    .ms_valid          (ms_valid),
+    .ms_first          (ms_first),
+    .ms_last           (ms_last),
+    .ms_beat           (ms_beat),
+    .ms_addr           (ms_addr),
+    .ms_flow           (ms_flow),
+    .ms_cksum_word     (ms_cksum_word),
+    .ms_eligible       (ms_eligible),
+    .ms_udp            (ms_udp),
+    .ms_cksum_old      (ms_cksum_old),
+    .ms_digit          (ms_digit),
+    .ms_value          (ms_value),
+    .ms_ordinal        (ms_ordinal),
+    .ms_match_valid    (ms_match_valid),
+    .ms_match_first    (ms_match_first),
+    .ms_match_last     (ms_match_last)
   );
 
   assign ev_pans = {ms_valid & ms_match_valid[0] & ms_match_valid[1],
@@ -499,6 +536,7 @@ module pan_mask #(
   // ---------------------------------------------------------------------------
 
   logic         mw_valid;
+  logic         mw_first;
   logic         mw_last;
   logic         mw_eligible;
   logic         mw_udp;
@@ -506,18 +544,20 @@ module pan_mask #(
   logic [8:0]   mw_delta_high;
   logic [8:0]   mw_delta_low;
   logic         mw_masked;
+  logic         mw_header;
+  logic [10:0]  mw_header_addr;
+  logic [3:0]   mask_wr_valid;
+  logic [10:0]  mask_wr_addr;
+  logic [63:0]  mask_wr_data;
+  logic         mask_wr_end;
   logic         ck_valid;
   logic [15:0]  ck_cksum_new;
-  logic         mask_wr_valid;
-  logic [8:0]   mask_wr_word;
-  logic [63:0]  mask_wr_data;
-  logic [63:0]  mask_wr_mask;
-  logic         mask_wr_release;
-  logic         mask_wr_accept;
+  logic         ck_header;
+  logic [10:0]  ck_header_addr;
   logic         mask_rd_valid;
   logic [8:0]   mask_rd_word;
   logic [63:0]  mask_rd_data;
-  logic         frame_released;
+  logic [3:0]   frame_released;
 
   mask_window u_mask_window (
     .clk             (clk_group[3]),
@@ -539,6 +579,7 @@ module pan_mask #(
     .ms_match_first  (ms_match_first),
     .ms_match_last   (ms_match_last),
     .mw_valid        (mw_valid),
+    .mw_first        (mw_first),
     .mw_last         (mw_last),
     .mw_eligible     (mw_eligible),
     .mw_udp          (mw_udp),
@@ -546,20 +587,19 @@ module pan_mask #(
     .mw_delta_high   (mw_delta_high),
     .mw_delta_low    (mw_delta_low),
     .mw_masked       (mw_masked),
-    .ck_valid        (ck_valid),
-    .ck_cksum_new    (ck_cksum_new),
-    .mask_wr_valid   (mask_wr_valid),
-    .mask_wr_word    (mask_wr_word),
-    .mask_wr_data    (mask_wr_data),
-    .mask_wr_mask    (mask_wr_mask),
-    .mask_wr_release (mask_wr_release),
-    .mask_wr_accept  (mask_wr_accept)
+    .mw_header       (mw_header),
+    .mw_header_addr  (mw_header_addr),
+    .final_valid        (mask_wr_valid),
+    .final_addr         (mask_wr_addr),
+    .final_data         (mask_wr_data),
+    .final_end          (mask_wr_end)
   );
 
   checksum_unit u_checksum_unit (
     .clk                (clk_group[3]),
     .rst                (core_reset[3]),
     .mw_valid           (mw_valid),
+    .mw_first           (mw_first),
     .mw_last            (mw_last),
     .mw_eligible        (mw_eligible),
     .mw_udp             (mw_udp),
@@ -567,8 +607,12 @@ module pan_mask #(
     .mw_delta_high      (mw_delta_high),
     .mw_delta_low       (mw_delta_low),
     .mw_masked          (mw_masked),
+    .mw_header          (mw_header),
+    .mw_header_addr     (mw_header_addr),
     .ck_valid           (ck_valid),
     .ck_cksum_new       (ck_cksum_new),
+    .ck_header          (ck_header),
+    .ck_header_addr     (ck_header_addr),
     .ev_frame_rewritten (ev_frame_rewritten)
   );
 
@@ -576,12 +620,14 @@ module pan_mask #(
     .clk             (clk_group[3]),
     .rst             (core_reset[3]),
     .test_mode       (test_mode),
-    .wr_valid        (mask_wr_valid),
-    .wr_word         (mask_wr_word),
-    .wr_data         (mask_wr_data),
-    .wr_mask         (mask_wr_mask),
-    .wr_release      (mask_wr_release),
-    .wr_accept       (mask_wr_accept),
+    .final_valid        (mask_wr_valid),
+    .final_addr         (mask_wr_addr),
+    .final_data         (mask_wr_data),
+    .final_end          (mask_wr_end),
+    .ck_valid        (ck_valid),
+    .ck_cksum_new    (ck_cksum_new),
+    .ck_header       (ck_header),
+    .ck_header_addr  (ck_header_addr),
     .frame_released  (frame_released),
     .rd_valid        (mask_rd_valid),
     .rd_word         (mask_rd_word),
@@ -600,6 +646,7 @@ module pan_mask #(
   // Packet buffer and egress
   // ---------------------------------------------------------------------------
 
+  logic         buf_rd_slot;
   logic         buf_rd_valid;
   logic [10:0]  buf_rd_addr;
   logic [255:0] buf_rd_data;
@@ -617,6 +664,7 @@ module pan_mask #(
     .in_last      (in_last),
     .in_beat      (in_beat),
     .in_addr      (in_addr),
+    .rd_slot      (buf_rd_slot),
     .rd_valid     (buf_rd_valid),
     .rd_addr      (buf_rd_addr),
     .rd_data      (buf_rd_data),
@@ -640,6 +688,7 @@ module pan_mask #(
     .lq_pop         (lq_pop),
     .lq_beats       (lq_beats),
     .lq_count       (lq_count),
+    .rd_slot        (buf_rd_slot),
     .buf_rd_valid   (buf_rd_valid),
     .buf_rd_addr    (buf_rd_addr),
     .buf_rd_data    (buf_rd_data),

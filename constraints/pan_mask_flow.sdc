@@ -1,0 +1,18 @@
+# ===========================================================================
+# pan_mask_flow.sdc : functional clocks for the layout flow, test inputs free
+# ===========================================================================
+
+# Constraint files are sourced from the project root.
+# test_mode, scan_en and mbist_en get no case analysis here, so that the
+# flow also builds and repairs the shift and capture paths against clk.
+# The sign-off modes hold them constant.
+source constraints/clocks.sdc
+source constraints/interfaces.sdc
+
+# Test inputs and chain ends on clk
+set test_in  [get_ports {test_mode scan_en mbist_en scan_in[*]}]
+set test_out [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_clock -max 0 $test_in
+set_input_delay  {*}$core_clock -min 0 $test_in
+set_output_delay {*}$core_clock -max 0 $test_out
+set_output_delay {*}$core_clock -min 0 $test_out

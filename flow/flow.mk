@@ -1,0 +1,90 @@
+# ===========================================================================
+# flow.mk : synthesis and layout stages through detailed placement
+# ===========================================================================
+
+FLOW_BUILD ?= build/flow
+FLOW_CORES ?= 4
+FLOW_RTL   ?= rtl
+
+FLOW_ORFS    = $(abspath $(FLOW_BUILD))/orfs
+FLOW_RESULTS = $(FLOW_ORFS)/results/asap7/pan_mask/base
+FLOW_STAGE   = flow/stage.sh
+FLOW_SDC     = constraints/pan_mask_flow.sdc
+FLOW_COMMON  = flow/open.tcl flow/util.tcl constraints/pan_mask_flow.sdc constraints/clocks.sdc \
+               constraints/electrical.sdc constraints/interfaces.sdc
+
+# The platform sets its own list, so the Q flop without a scan twin is added
+# on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_OPENROAD = openroad -threads $(FLOW_CORES) -exit -no_init
+
+# One layout stage: name, input database, script
+define flow_stage
+	$(FLOW_STAGE) $(FLOW_BUILD)/$(1).hash $(FLOW_BUILD)/$(1).odb \
+	  -- $(2) flow/$(3).tcl $(FLOW_COMMON) $(4) -- \
+	  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(FLOW_BUILD)/$(1).odb FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_BUMPS=$(FLOW_BUILD)/bumps.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(3).tcl
+endef
+
+.PHONY: synth floorplan macros pins taps bumps pdn scan global_place detail_place place \
+        check-floorplan check-floorplan-fault place-report
+
+synth:
+	mkdir -p $(FLOW_BUILD)
+	$(FLOW_STAGE) $(FLOW_BUILD)/1_synth.hash $(FLOW_BUILD)/1_synth.odb \
+	  -- $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/config.mk $(FLOW_COMMON) -- \
+	  flow/synth.sh $(FLOW_ORFS) $(abspath $(FLOW_RTL)) $(FLOW_BUILD) $(FLOW_CORES) "$(FLOW_DONT_USE)"
+
+floorplan: synth
+	$(call flow_stage,2_floorplan,$(FLOW_BUILD)/1_synth.odb,floorplan)
+
+macros: floorplan
+	$(call flow_stage,3_macros,$(FLOW_BUILD)/2_floorplan.odb,macros)
+
+pins: macros
+	$(call flow_stage,4_pins,$(FLOW_BUILD)/3_macros.odb,pins)
+
+taps: pins
+	$(call flow_stage,5_taps,$(FLOW_BUILD)/4_pins.odb,taps)
+
+bumps: floorplan
+	python3 scripts/bumps.py --side $$(cat $(FLOW_BUILD)/2_floorplan.side) \
+	  --tcl $(FLOW_BUILD)/bumps.tcl --toml signoff/bumps.toml
+
+pdn: taps bumps
+	$(call flow_stage,6_pdn,$(FLOW_BUILD)/5_taps.odb,pdn,$(FLOW_BUILD)/bumps.tcl)
+
+scan: pdn
+	$(call flow_stage,7_scan,$(FLOW_BUILD)/6_pdn.odb,scan)
+
+global_place: scan
+	$(call flow_stage,8_global_place,$(FLOW_BUILD)/7_scan.odb,global_place)
+
+detail_place: global_place
+	$(call flow_stage,9_detail_place,$(FLOW_BUILD)/8_global_place.odb,detail_place)
+
+place: detail_place
+	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) check-floorplan
+
+# Floorplan and scan targets on the placed database
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/9_detail_place.odb
+
+# The same check must fail on a database with one ingress pin on the west edge
+check-floorplan-fault:
+	FLOW_INPUT=$(FLOW_BUILD)/9_detail_place.odb FLOW_OUTPUT=$(FLOW_BUILD)/fault_pin.odb \
+	  $(FLOW_OPENROAD) flow/fault_pin.tcl
+	! openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/fault_pin.odb \
+	  > $(FLOW_BUILD)/fault_pin.log 2>&1
+	grep -q "s_axis_tdata\[0\]" $(FLOW_BUILD)/fault_pin.log
+	@echo "check_floorplan.py rejects the moved pin"
+
+# Placed timing, worst paths, congestion and a picture
+place-report: detail_place
+	env FLOW_INPUT=$(FLOW_BUILD)/9_detail_place.odb FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_REPORTS=$(FLOW_BUILD)/reports PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/place_report.log flow/place_report.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/reports/placed_boxes.txt $(FLOW_BUILD)/reports/placed.png

@@ -1,0 +1,90 @@
+# ===========================================================================
+# pdn.tcl : supply grid from M1 rails to the M8 and M9 bump straps
+# ===========================================================================
+
+source flow/open.tcl
+source $::env(FLOW_BUMPS)
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bump straps: a VDD and a VSS strap under every bump column (M9) and row
+# (M8), each 4 um from the bump centre, so every pad covers one of its own.
+# Stripe offsets count from the core corner to the first strap's centre.
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set strap_pitch   $bump_pitch
+set strap_spacing [expr {2 * $bump_strap_offset - $bump_strap_width}]
+set strap_x [expr {$bump_origin - $bump_strap_offset - $core_x}]
+set strap_y [expr {$bump_origin - $bump_strap_offset - $core_y}]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_x -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Wider cut pitches keep the V6 and V8 arrays within the spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros take their M4 supply pins from the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Straps sit where the bump array says
+foreach net {VDD VSS} {
+  set sign [expr {$net eq "VDD" ? -1 : 1}]
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+      set column [expr {($centre - $sign * $bump_strap_offset - $bump_origin) / $bump_pitch}]
+      if {abs($column - round($column)) > 0.01} {
+        fail "$net M9 strap at x $centre is off the bump array"
+      }
+      incr found
+    }
+  }
+  if {$found == 0} {
+    fail "no M9 strap on $net"
+  }
+}
+
+# Every supply pin reaches the grid
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    fail "$net has shapes or pins that do not reach the grid"
+  }
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} { incr open_supplies }
+  }
+}
+if {$open_supplies} {
+  fail "$open_supplies supply pins are not connected"
+}
+
+write_stage
