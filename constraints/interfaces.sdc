@@ -22,9 +22,10 @@ set_output_delay {*}$core_clock -max 445 $egress_out
 set_output_delay {*}$core_clock -min 0   $egress_out
 
 # BIST result on clk
+# Both are static once the run ends; they get half a core cycle outside.
 set bist_out [get_ports {mbist_done mbist_fail}]
-set_output_delay {*}$core_clock -max 0 $bist_out
-set_output_delay {*}$core_clock -min 0 $bist_out
+set_output_delay {*}$core_clock -max 444.4 $bist_out
+set_output_delay {*}$core_clock -min 0     $bist_out
 
 # AHB slave on hclk
 set ahb_in  [get_ports {hresetn s_ahb_hsel s_ahb_haddr[*] s_ahb_htrans[*] s_ahb_hwrite s_ahb_hsize[*] s_ahb_hwdata[*] s_ahb_hready}]

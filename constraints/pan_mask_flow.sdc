@@ -16,3 +16,8 @@ set_input_delay  {*}$core_clock -max 0 $test_in
 set_input_delay  {*}$core_clock -min 0 $test_in
 set_output_delay {*}$core_clock -max 0 $test_out
 set_output_delay {*}$core_clock -min 0 $test_out
+
+# Fanout
+# scan_en reaches every scan flop. A fanout limit makes repair build it a
+# buffer tree instead of a repeater chain along one long Steiner route.
+set_max_fanout 24 [current_design]

@@ -38,7 +38,8 @@ source /opt/signoff/sdc.tcl
 
 # Scan chains
 # Chains 4g to 4g+3 are stitched inside group g. The tester drives scan_in
-# half a period after the shift edge and strobes scan_out at the period's end.
+# half a period after the shift edge and strobes scan_out at the period's end,
+# with a tenth of the period kept for the strobe's own setup.
 for {set group 0} {$group < 4} {incr group} {
   set first [expr {4 * $group}]
   set last  [expr {4 * $group + 3}]
@@ -51,7 +52,7 @@ for {set group 0} {$group < 4} {incr group} {
   set group_clock [at_mean_arrival scan_clk_group$group]
   set_input_delay  {*}$group_clock -max 2500 [get_ports $chain_in]
   set_input_delay  {*}$group_clock -min 2500 [get_ports $chain_in]
-  set_output_delay {*}$group_clock -max 0    [get_ports $chain_out]
+  set_output_delay {*}$group_clock -max 500  [get_ports $chain_out]
   set_output_delay {*}$group_clock -min 0    [get_ports $chain_out]
 }
 
@@ -60,13 +61,13 @@ for {set group 0} {$group < 4} {incr group} {
 set ingress_clock [at_mean_arrival scan_clk_group1]
 set_input_delay  {*}$ingress_clock -max 2500 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay  {*}$ingress_clock -min 2500 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$ingress_clock -max 0    [get_ports s_axis_tready]
+set_output_delay {*}$ingress_clock -max 500  [get_ports s_axis_tready]
 set_output_delay {*}$ingress_clock -min 0    [get_ports s_axis_tready]
 
 set egress_clock [at_mean_arrival scan_clk_group3]
 set_input_delay  {*}$egress_clock -max 2500 [get_ports m_axis_tready]
 set_input_delay  {*}$egress_clock -min 2500 [get_ports m_axis_tready]
-set_output_delay {*}$egress_clock -max 0    [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$egress_clock -max 500  [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$egress_clock -min 0    [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 
 set ahb_clock [at_mean_arrival scan_clk_ahb]
@@ -74,11 +75,11 @@ set ahb_in  [get_ports {hresetn s_ahb_hsel s_ahb_haddr[*] s_ahb_htrans[*] s_ahb_
 set ahb_out [get_ports {s_ahb_hreadyout s_ahb_hresp s_ahb_hrdata[*]}]
 set_input_delay  {*}$ahb_clock -max 2500 $ahb_in
 set_input_delay  {*}$ahb_clock -min 2500 $ahb_in
-set_output_delay {*}$ahb_clock -max 0    $ahb_out
+set_output_delay {*}$ahb_clock -max 500  $ahb_out
 set_output_delay {*}$ahb_clock -min 0    $ahb_out
 
 set bist_clock [at_mean_arrival scan_clk_group0]
-set_output_delay {*}$bist_clock -max 0 [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$bist_clock -max 500 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$bist_clock -min 0 [get_ports {mbist_done mbist_fail}]
 
 # Core reset
@@ -97,11 +98,17 @@ set_false_path -hold -from [get_ports rst_n]
 # Hold into deselected D pins
 # With scan_en high a scan flop loads SI, but the kit's Liberty keeps an
 # unconditional hold arc on D. Paths from an earlier group into a later one
-# would fail it by the stagger, so hold into every scan flop's D pin is cut.
-# SI, clock-gate enables and non-scan flops keep their hold checks. The
-# macros need no exception: test_mode holds their clock gates closed.
+# would fail it by the stagger, so hold from registers into every scan flop's
+# D pin is cut. SI, clock-gate enables, non-scan flops and port paths keep
+# their hold checks. The macros need no exception: test_mode holds their clock
+# gates closed. The check below is the exception's proof: the case analysis
+# of this mode drives every scan flop's SE to 1, so D cannot reach QN.
 set scan_data {}
 foreach flop [get_cells -filter {ref_name =~ SDFH*} *] {
+  set select [get_pins [get_full_name $flop]/SE]
+  if {[sta::pin_sim_logic_value $select] ne "1"} {
+    error "[get_full_name $select] is not held at 1 in shift"
+  }
   lappend scan_data [get_full_name $flop]/D
 }
-set_false_path -hold -to [get_pins $scan_data]
+set_false_path -hold -from [all_registers] -to [get_pins $scan_data]

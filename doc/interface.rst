@@ -95,15 +95,21 @@ The slave takes 32-bit registers on word addresses. ``s_ahb_haddr[1:0]`` and
 ``s_ahb_hsize`` are ignored, so a narrower write writes the whole register.
 An address phase is taken when ``s_ahb_hsel``, ``s_ahb_htrans[1]`` and
 ``s_ahb_hready`` are high. Registers in the ``hclk`` domain answer with no
-wait states. A core register (address ``0x010`` and above) is read or
-written through a request and acknowledge handshake, with wait states until
-the core side answers, typically 8 ``hclk`` cycles. An unmapped address reads
-zero, and a write to it or to a read-only register is ignored, both with an
-OKAY response.
+wait states. A core register (the counters at ``0x010`` to ``0x028`` and
+``COMMAND``) is read or written through a request and acknowledge handshake,
+with 4 to 8 wait states until the core side answers. An unmapped address
+reads zero, and a write to it or to a read-only register is ignored, both
+with an OKAY response and no wait states. A read of ``COMMAND`` returns
+zero.
 
 An ERROR response takes two cycles, the first with ``s_ahb_hreadyout`` low,
 as AHB-Lite requires. It is given to a core-register access while the core
-is in reset, and to one that is waiting when the core enters reset.
+is in reset, and to one that is waiting when the core enters reset, both as
+seen through the two-stage synchronizer of the core reset. For 2 to 3
+``hclk`` cycles after a core reset ends, core accesses still get ERROR. A
+read that was taken by the core side just before a core reset may complete
+with the value from before the reset, and a ``COMMAND`` write answered with
+ERROR may still be performed once the core reset ends.
 
 .. table:: Registers
 

@@ -176,7 +176,8 @@ low, and stays low until the flow table has been cleared, 256 cycles after
 the synchronized release. A core reset alone empties the packet buffer and
 the descriptor queue, loses every stored frame, clears the flow table and
 the counters, and ends any BIST run. ``m_axis_tvalid`` is low during the
-reset. On the AHB side, an access to a core register (``0x010`` and above)
+reset. The flow table takes no read or write while it is cleared, because
+``s_axis_tready`` is low then. On the AHB side, an access to a core register (``0x010`` and above)
 while the core is in reset, or that is waiting when the core enters reset,
 completes with an ERROR response. Registers in the ``hclk`` domain stay
 accessible.
@@ -195,8 +196,10 @@ on that side, and the next access starts cleanly.
    Reset        Minimum low    Reason
    ===========  =============  ===========================================================
    ``rst_n``    4 ``clk``      two synchronizer stages, one cycle of synchronous reset,
-                cycles         and one for the reset register tree; the flow-table clear
-                               then runs on its own
+                cycles         and one for the reset register tree, so that the core reset
+                               lasts 6 cycles and a handshake read cannot be taken twice
+                               while ``hclk`` captures it; the flow-table clear then runs
+                               on its own
    ``hresetn``  2 ``hclk``     one cycle to reset the AHB side, one for the request line to
                 cycles         reach the core side's synchronizer input
    ===========  =============  ===========================================================
@@ -227,11 +230,12 @@ the register of each stage at the edge given in the following table.
    =====  ====================  ===============================================================
    0      ``ingress_port``      beat captured at the notch corner; credits, drop and truncation
    1      ``header_walker``     payload lanes, payload end, checksum position, class, flow read
-   2      ``classifier``        per-lane digit and separator flags, values, doubled values
-   3      ``classifier``        run ends and segments, ranks, Luhn prefix sums, digit ordinals
-   4      ``tracker_ring``      new starts compacted and rotated onto the ring; flow state
-                                expanded; broadcast registers
-   5      ``tracker_ring``      slot update and candidate test (one-cycle loop)
+   2      ``classifier``        per-lane classes and values, run breaks, digit ranks
+   3      ``classifier``        compaction by rank, first Luhn prefix levels, test events,
+                                digit ordinals
+   4      ``tracker_ring``      running sums (one-cycle loop), new-start sums, flow state
+                                expanded into slots, in-beat tests, digit history
+   5      ``tracker_ring``      new starts rotated onto the ring; slot test; flow-state write
    6      ``match_select``      longest valid suffix for each test event; mask range
    7      ``mask_window``       overwrite bits set; masked byte sums; final beats queued
    8      ``checksum_unit``     one's-complement delta accumulated
@@ -251,10 +255,9 @@ Per beat the classifier forms the runs' segments. A *test event* is a run
 end, or the payload end with a run open. A beat can hold two test events of
 runs with 13 or more digits: an end in lanes 0 to 2 and a 13-digit run
 inside the beat. The classifier therefore reports two events a beat. Event 0
-is the first test event of the beat, and closes the run that was open at the
-beat's start, or a run that starts in the beat. Event 1 is the first later
-test event whose run has 13 or more digits inside the beat. Shorter runs
-between them cannot match.
+closes the run that was open at the beat's start. Event 1 is the first test
+event of a run that starts in the beat and has 13 or more digits inside it.
+Shorter runs between them cannot match.
 
 Each digit of a frame has an ordinal (its count from the first payload
 digit of the frame, modulo 64). Digits carried from an earlier packet have
@@ -265,26 +268,52 @@ run's last digit and ``L`` the match length.
 5.3 Tracker slots
 -----------------
 
-Each digit starts a candidate. The ring has ``TRACKER_SLOTS`` slots, and
-each new digit takes the next slot in turn. A slot keeps its start's digit
-count and both Luhn parity sums modulo 10: ``SE`` doubles the digits at odd
-positions counted from the start, ``SO`` those at even positions. At a test
-event a slot of length ``L`` passes when ``L`` is 13 to 19 and the sum
-``SE`` (``L`` odd) or ``SO`` (``L`` even) is zero. A slot dies when its count
-passes 19 or its run ends. At most 19 starts are live and 16 new digits
-arrive in one beat, so 35 slots are the minimum and throughput does not
-depend on the count.
+The tracker keeps two running Luhn sums of the open run, modulo 10: one
+doubles the digits at odd positions counted from the run's start, the other
+those at even positions, and a parity bit tracks the position. Each digit
+starts a candidate, and each new start takes the next of ``TRACKER_SLOTS``
+slots in turn. A slot stores the two running sums as they stood just before
+its start digit, with the start's rank. It is written once and never
+updated. At a test event a start of length ``L`` (13 to 19) passes when the
+running sum at the run end, of the parity that leaves the last digit
+undoubled, equals the stored one. A slot is therefore a register and a
+4-bit compare, and the one-cycle loop is the running sums.
 
-A new start is written into its slot as if it had existed before the beat,
-with its count and sums set to minus its exclusive prefix values; the same
-update then serves every slot. The prefix sums are registered at edge 4 and
-copied into one register set for each group of eight slots, so that the loop
-inside a slot is a select, a modulo-10 add and the slot register.
+Only the run that is open at the start of a beat uses the ring. A run that
+starts inside the beat can only match from its first four digits, so those
+candidates are tested directly from the beat's prefix sums. New starts are
+written at edge 5 while the test of the same edge reads the old values, so
+19 slots hold every live start and throughput does not depend on the count
+within the accepted range of 36 to 48. Sums modulo 10 are held as a residue
+modulo 5 and a parity bit, which makes an add about three gate levels.
+
+Match 0 of a beat is the run that was open at the beat start, and match 1 a
+run that starts in the beat. A match is reported, applied and counted only
+when it overwrites at least one digit of the frame (its last digit has an
+ordinal of 4 or more). A run that matched at one packet's payload end and
+ends at the start of the next packet is therefore counted once.
 
 The tracker also keeps the last 18 digits of the open run, which it saves to
-the flow table at the payload end. When a packet's state is loaded, the
-saved digits are expanded into a slot each, with both parity sums, in the
-cycle before the first payload beat reaches the slots.
+the flow table at the payload end, four cycles after the walker marks it.
+When a packet's state is loaded, the saved digits are expanded into slots 0
+to 17 at edge 4, in the cycle before the first payload beat reaches the
+slots.
+
+.. table:: Flow-state word
+
+   =========  ==========  =============================================================
+   Bits       Field       Meaning
+   =========  ==========  =============================================================
+   0          open        a run is open at the payload end
+   1          separator   the last examined byte of the open run is a separator
+   6:2        count       saved digits, 1 to 18 (the run's digit count, capped at 18)
+   7          reserved    zero
+   79:8       digits      digit j (1 is the newest) in bits 4j+7 to 4j+4; zero above
+                          count
+   127:80     reserved    zero
+   =========  ==========  =============================================================
+
+The word is all zeros when no run is open.
 
 5.4 Flow table access
 ---------------------

@@ -69,12 +69,12 @@ module ahb_registers (
   // Address decode
   // ---------------------------------------------------------------------------
 
-  logic       address_phase;
-  logic [9:0] word;
-  logic       select_core;
-  logic       control_write;
-  logic       control;
-  logic       control_next;
+  logic        address_phase;
+  logic [9:0]  word;
+  logic        select_core;
+  logic        control_write;
+  logic        control;
+  logic        control_next;
   logic [31:0] local_rdata;
 
   assign address_phase = s_ahb_hsel & s_ahb_htrans[1] & s_ahb_hready & s_ahb_hreadyout;

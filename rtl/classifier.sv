@@ -40,11 +40,11 @@ module classifier (
   output logic [95:0]  cl_ordinal,
   output logic [4:0]   cl_count,
   output logic [63:0]  cl_ranked,
-  output logic [63:0]  cl_sum_even,
-  output logic [63:0]  cl_sum_odd,
+  output logic [63:0]  cl_partial_even,
+  output logic [63:0]  cl_partial_odd,
   output logic         cl_break_any,
   output logic [4:0]   cl_break_first,
-  output logic [4:0]   cl_break_last,
+  output logic [4:0]   cl_open_count,
   output logic         cl_lead_clear,
   output logic         cl_lead_separator,
   output logic         cl_tail_digit,
@@ -238,12 +238,14 @@ module classifier (
   end
 
   // Luhn prefix sums by rank: even doubles ranks 0, 2, .., odd ranks 1, 3, ..
+  // Only the first two levels run here, giving sums inside groups of four
+  // ranks; tracker_ring adds the last two.
   logic [63:0] leaf_single;
   logic [63:0] leaf_double;
   logic [63:0] leaf_even;
   logic [63:0] leaf_odd;
-  logic [63:0] sum_even;
-  logic [63:0] sum_odd;
+  logic [63:0] partial_even;
+  logic [63:0] partial_odd;
 
   for (genvar r = 0; r < 16; r++) begin : g_leaf
     digit_residue u_residue (
@@ -262,17 +264,21 @@ module classifier (
   end
 
   residue_prefix #(
-    .ENTRIES (16)
+    .ENTRIES (16),
+    .FIRST   (0),
+    .COUNT   (2)
   ) u_prefix_even (
     .leaf   (leaf_even),
-    .prefix (sum_even)
+    .prefix (partial_even)
   );
 
   residue_prefix #(
-    .ENTRIES (16)
+    .ENTRIES (16),
+    .FIRST   (0),
+    .COUNT   (2)
   ) u_prefix_odd (
     .leaf   (leaf_odd),
-    .prefix (sum_odd)
+    .prefix (partial_odd)
   );
 
   // Run ends by rank: bit r set means a run ends after the digit of rank r
@@ -304,15 +310,7 @@ module classifier (
   // A run that starts in the beat and has 13 digits there starts at rank 2 or
   // below, since a start at rank 3 leaves room for 12. Only the last start
   // in ranks 0 to 2 can be long enough.
-  always_comb begin
-    if (ranked_break[1]) begin
-      second_start = 2'd2;
-    end else if (ranked_break[0]) begin
-      second_start = 2'd1;
-    end else begin
-      second_start = 2'd0;
-    end
-  end
+  assign second_start = ranked_break[1] ? 2'd2 : (ranked_break[0] ? 2'd1 : 2'd0);
 
   assign second_later = ranked_break & ~((16'd1 << second_start) - 16'd1);
 
@@ -388,11 +386,11 @@ module classifier (
     cl_ordinal        <= lane_ordinal;
     cl_count          <= class_count;
     cl_ranked         <= ranked;
-    cl_sum_even       <= sum_even;
-    cl_sum_odd        <= sum_odd;
+    cl_partial_even   <= partial_even;
+    cl_partial_odd    <= partial_odd;
     cl_break_any      <= |ranked_break;
     cl_break_first    <= break_first;
-    cl_break_last     <= break_last;
+    cl_open_count     <= class_count - break_last;
     cl_lead_clear     <= class_lead_clear;
     cl_lead_separator <= class_lead_separator;
     cl_tail_digit     <= class_tail_digit;

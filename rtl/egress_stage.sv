@@ -8,6 +8,7 @@ module egress_stage #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   input  logic [3:0]   frame_released,
 
@@ -99,27 +100,41 @@ module egress_stage #(
   // among them. This keeps reads, and so write stalls, to about one a word.
   logic       cache_valid;
   logic [8:0] cache_word;
-  logic [7:0] cache_frame;
   logic [7:0] cache_cover;
-  logic [7:0] frame_distance;
+  logic [7:0] cover_next;
+  logic       cover_two;
   logic       cache_hit;
 
-  assign frame_distance = beat_frame - cache_frame;
-  assign cache_hit      = cache_valid & (cache_word == cursor_addr[10:2]) & (frame_distance < cache_cover);
-  assign mask_rd_valid  = go & ~cache_hit;
-  assign mask_rd_word   = cursor_addr[10:2];
+  // cache_cover counts the covered frames from the cursor frame on. A beat
+  // that continues a frame is always covered, because the held read was made
+  // for its own frame or already covered it at the frame's first beat. A new
+  // frame is covered from a count of two.
+  assign cache_hit     = cache_valid & (cache_word == cursor_addr[10:2]) & (~starting | cover_two);
+  assign mask_rd_valid = go & ~cache_hit;
+  assign mask_rd_word  = cursor_addr[10:2];
+
+  always_comb begin
+    cover_next = cache_cover;
+    if (mask_rd_valid) begin
+      cover_next = released_known - beat_frame;
+    end else if (lq_pop & (cache_cover != 8'd0)) begin
+      cover_next = cache_cover - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cache_valid <= 1'b0;
       cache_word  <= '0;
-      cache_frame <= '0;
       cache_cover <= '0;
-    end else if (mask_rd_valid) begin
-      cache_valid <= 1'b1;
-      cache_word  <= cursor_addr[10:2];
-      cache_frame <= beat_frame;
-      cache_cover <= released_known - beat_frame;
+      cover_two   <= 1'b0;
+    end else begin
+      cache_cover <= cover_next;
+      cover_two   <= (cover_next >= 8'd2);
+      if (mask_rd_valid) begin
+        cache_valid <= 1'b1;
+        cache_word  <= cursor_addr[10:2];
+      end
     end
   end
 
@@ -275,16 +290,22 @@ module egress_stage #(
 
   assign out_used_next = out_used + OW'(proc_valid) - OW'(out_pop);
 
+  // The raw rst_n gates the valid flop, so that no beat is offered in the
+  // cycles before the core reset reaches this group.
+  logic out_valid;
+
+  assign m_axis_tvalid = out_valid & rst_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_used       <= '0;
-      m_axis_tvalid  <= 1'b0;
+      out_valid      <= 1'b0;
       beat_returned  <= 1'b0;
       frame_returned <= 1'b0;
       ev_frame_out   <= 1'b0;
     end else begin
       out_used       <= out_used_next;
-      m_axis_tvalid  <= (out_used_next != '0);
+      out_valid      <= (out_used_next != '0);
       beat_returned  <= out_pop;
       frame_returned <= out_pop & m_axis_tlast;
       ev_frame_out   <= out_pop & m_axis_tlast;

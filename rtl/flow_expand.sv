@@ -7,6 +7,7 @@
 // 1 to j, the odd-position sum doubling odd j and the even one even j.
 
 module flow_expand (
+  input  logic         clk,
   input  logic [71:0]  digits,
   output logic [143:0] starts
 );
@@ -15,6 +16,10 @@ module flow_expand (
   logic [71:0] double;
   logic [71:0] leaf_odd;
   logic [71:0] leaf_even;
+  logic [71:0] early_odd;
+  logic [71:0] early_even;
+  logic [71:0] partial_odd;
+  logic [71:0] partial_even;
   logic [71:0] sum_odd;
   logic [71:0] sum_even;
 
@@ -42,17 +47,47 @@ module flow_expand (
     assign leaf_even[4*j +: 4] = {(even_term[3:1] == 3'd0) ? 3'd0 : 3'd5 - even_term[3:1], even_term[0]};
   end
 
+  // The first three levels run in the cycle the read data arrives (it comes
+  // from a register in flow_state), the last two in the cycle that writes
+  // the slots.
   residue_prefix #(
-    .ENTRIES (18)
-  ) u_prefix_odd (
+    .ENTRIES (18),
+    .FIRST   (0),
+    .COUNT   (3)
+  ) u_early_odd (
     .leaf   (leaf_odd),
+    .prefix (early_odd)
+  );
+
+  residue_prefix #(
+    .ENTRIES (18),
+    .FIRST   (0),
+    .COUNT   (3)
+  ) u_early_even (
+    .leaf   (leaf_even),
+    .prefix (early_even)
+  );
+
+  always_ff @(posedge clk) begin
+    partial_odd  <= early_odd;
+    partial_even <= early_even;
+  end
+
+  residue_prefix #(
+    .ENTRIES (18),
+    .FIRST   (3),
+    .COUNT   (2)
+  ) u_late_odd (
+    .leaf   (partial_odd),
     .prefix (sum_odd)
   );
 
   residue_prefix #(
-    .ENTRIES (18)
-  ) u_prefix_even (
-    .leaf   (leaf_even),
+    .ENTRIES (18),
+    .FIRST   (3),
+    .COUNT   (2)
+  ) u_late_even (
+    .leaf   (partial_even),
     .prefix (sum_even)
   );
 

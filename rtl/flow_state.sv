@@ -84,7 +84,7 @@ module flow_state (
   end
 
   // A second write while the first is still held would be lost
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(write_valid && write_held && !write_issue));
     end

@@ -17,26 +17,31 @@ module length_queue #(
   output logic [4:0] head_count
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int UW = $clog2(DEPTH + 1);
 
-  // Bytes in the last beat are kept modulo 16, since the count is 1 to 16
-  logic [9:0]    beats_mem [DEPTH];
-  logic [3:0]    count_mem [DEPTH];
-  logic [PW-1:0] write_ptr;
-  logic [PW-1:0] read_ptr;
-  logic [PW:0]   used;
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  // One-hot pointers keep the write decode and the read select to an AND-OR
+  // per entry, which is far smaller than a binary decoder and mux tree at 160
+  // entries. Bytes in the last beat are kept modulo 16.
+  logic [13:0]      entry [DEPTH];
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [UW-1:0]    used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      used      <= '0;
+      write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+      read_select  <= {{(DEPTH-1){1'b0}}, 1'b1};
+      used         <= '0;
     end else begin
       if (push) begin
-        write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (push & ~pop) begin
         used <= used + 1'b1;
@@ -46,15 +51,33 @@ module length_queue #(
     end
   end
 
+  logic [DEPTH-1:0] load;
+
+  assign load = write_select & {DEPTH{push}};
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      beats_mem[write_ptr] <= push_beats;
-      count_mem[write_ptr] <= push_count[3:0];
+    for (int i = 0; i < DEPTH; i++) begin
+      if (load[i]) begin
+        entry[i] <= {push_beats, push_count[3:0]};
+      end
     end
   end
 
-  assign head_beats = beats_mem[read_ptr];
-  assign head_count = {(count_mem[read_ptr] == 4'd0), count_mem[read_ptr]};
+  // ---------------------------------------------------------------------------
+  // Head
+  // ---------------------------------------------------------------------------
+
+  logic [13:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (entry[i] & {14{read_select[i]}});
+    end
+  end
+
+  assign head_beats = head[13:4];
+  assign head_count = {(head[3:0] == 4'd0), head[3:0]};
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -63,8 +86,8 @@ module length_queue #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(pop & (used == '0)));
+      assert (!(push & ~pop & (used == UW'(DEPTH))));
       assert (!(push & ((push_count == 5'd0) | (push_count > 5'd16))));
-      assert (!(push & ~pop & (used == (PW+1)'(DEPTH))));
     end
   end
 

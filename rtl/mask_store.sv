@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module mask_store #(
-  parameter int QUEUE_DEPTH = 8,
+  parameter int QUEUE_DEPTH = 4,
   parameter int CK_DEPTH    = 4
 ) (
   input  logic        clk,
@@ -128,21 +128,27 @@ module mask_store #(
   // ---------------------------------------------------------------------------
 
   // The head of each source is its oldest queued entry, or the incoming one
-  // when the queue is empty, so that an idle writer adds no cycle.
+  // when the queue is empty, so that an idle writer adds no cycle. An incoming
+  // entry of the same word as a lone queued entry joins its write.
   logic        beat_ready;
   logic [8:0]  beat_word;
   logic [3:0]  beat_slots;
   logic [63:0] beat_data;
   logic [2:0]  beat_ends;
   logic        beat_bypass;
+  logic        tail_match;
+  logic        join_ready;
 
   logic        header_ready;
   logic [10:0] header_addr;
   logic [15:0] header_value;
   logic        header_bypass;
 
+  assign beat_bypass = (queue_used == '0);
+  assign tail_match  = first_valid & ~beat_bypass & (queue_word[queue_last] == first_word);
+  assign join_ready  = tail_match & (queue_used == (QW+1)'(1));
+
   always_comb begin
-    beat_bypass = (queue_used == '0);
     if (beat_bypass) begin
       beat_ready = first_valid;
       beat_word  = first_word;
@@ -155,6 +161,15 @@ module mask_store #(
       beat_slots = queue_slots[queue_head];
       beat_data  = queue_data[queue_head];
       beat_ends  = queue_ends[queue_head];
+      if (join_ready) begin
+        beat_slots = beat_slots | first_slots;
+        beat_ends  = beat_ends + {2'b00, first_end};
+        for (int s = 0; s < 4; s++) begin
+          if (first_slots[s]) begin
+            beat_data[16*s +: 16] = group_data[16*s +: 16];
+          end
+        end
+      end
     end
 
     header_bypass = (ck_used == '0);
@@ -203,7 +218,7 @@ module mask_store #(
   // ---------------------------------------------------------------------------
 
   // An incoming entry joins the newest queued one when both hold the same
-  // word, unless that entry is written in this cycle.
+  // word, in the queue or in this cycle's write.
   logic       take_first;
   logic       merge_first;
   logic       push_first;
@@ -212,10 +227,9 @@ module mask_store #(
   logic [1:0] push_count;
 
   always_comb begin
-    take_first  = beat_bypass & write_beat;
+    take_first  = (beat_bypass | join_ready) & write_beat;
     pop_queue   = ~beat_bypass & write_beat;
-    merge_first = first_valid & ~beat_bypass & (queue_word[queue_last] == first_word) &
-                  ~(pop_queue & (queue_used == (QW+1)'(1)));
+    merge_first = tail_match & ~(pop_queue & (queue_used == (QW+1)'(1)));
     push_first  = first_valid & ~take_first & ~merge_first;
     push_second = second_valid;
     push_count  = {1'b0, push_first} + {1'b0, push_second};
@@ -300,10 +314,12 @@ module mask_store #(
   // ---------------------------------------------------------------------------
 
   // A frame is released once its last beat entry and its header write are
-  // both done, and frames are released in order. Counts are modulo 256.
+  // both done, and frames are released in order. Counts are modulo 256. The
+  // release is taken from the registered counts, a cycle after the write,
+  // to keep the write decision and the release apart in timing.
   logic [7:0]  ends_written;
+  logic [7:0]  headers_done;
   logic [7:0]  released;
-  logic [7:0]  ends_next;
   logic [7:0]  received_next;
   logic [7:0]  headers_next;
   logic [CW:0] ck_used_next;
@@ -312,7 +328,6 @@ module mask_store #(
   logic [7:0]  release_now;
 
   always_comb begin
-    ends_next     = ends_written + (write_beat ? {5'd0, beat_ends} : 8'd0);
     received_next = ck_received + 8'(ck_valid);
     ck_used_next  = ck_used + (CW+1)'(ck_push) - (CW+1)'(ck_pop);
 
@@ -329,8 +344,8 @@ module mask_store #(
       headers_next = ck_fifo_seq[ck_head];
     end
 
-    ready_ends    = ends_next - released;
-    ready_headers = headers_next - released;
+    ready_ends    = ends_written - released;
+    ready_headers = headers_done - released;
     release_now   = (ready_ends < ready_headers) ? ready_ends : ready_headers;
     if (release_now > 8'd15) begin
       release_now = 8'd15;
@@ -340,10 +355,12 @@ module mask_store #(
   always_ff @(posedge clk) begin
     if (rst) begin
       ends_written   <= '0;
+      headers_done   <= '0;
       released       <= '0;
       frame_released <= '0;
     end else begin
-      ends_written   <= ends_next;
+      ends_written   <= ends_written + (write_beat ? {5'd0, beat_ends} : 8'd0);
+      headers_done   <= headers_next;
       released       <= released + release_now;
       frame_released <= release_now[3:0];
     end

@@ -31,8 +31,8 @@ module mask_window #(
   output logic         mw_eligible,
   output logic         mw_udp,
   output logic [15:0]  mw_cksum_old,
-  output logic [8:0]   mw_delta_high,
-  output logic [8:0]   mw_delta_low,
+  output logic [47:0]  mw_delta_high,
+  output logic [47:0]  mw_delta_low,
   output logic         mw_masked,
   output logic         mw_header,
   output logic [10:0]  mw_header_addr,
@@ -120,13 +120,12 @@ module mask_window #(
   // Masked byte sums
   // ---------------------------------------------------------------------------
 
-  // Even lanes are even frame offsets (weight 256), odd lanes odd ones
+  // Even lanes are even frame offsets (weight 256), odd lanes odd ones. Each
+  // group of four lanes gives its own partial sum, and the checksum unit adds
+  // the eight in carry-save form, which keeps this stage to two adder levels.
   logic [3:0] term     [2][32];
   logic [4:0] level1   [2][16];
-  logic [5:0] level2   [2][8];
-  logic [6:0] level3   [2][4];
-  logic [7:0] level4   [2][2];
-  logic [8:0] sum      [2];
+  logic [5:0] partial  [2][8];
   logic       any_newly;
 
   always_comb begin
@@ -145,15 +144,8 @@ module mask_window #(
         level1[h][t] = {1'b0, term[h][2*t]} + {1'b0, term[h][2*t+1]};
       end
       for (int t = 0; t < 8; t++) begin
-        level2[h][t] = {1'b0, level1[h][2*t]} + {1'b0, level1[h][2*t+1]};
+        partial[h][t] = {1'b0, level1[h][2*t]} + {1'b0, level1[h][2*t+1]};
       end
-      for (int t = 0; t < 4; t++) begin
-        level3[h][t] = {1'b0, level2[h][2*t]} + {1'b0, level2[h][2*t+1]};
-      end
-      for (int t = 0; t < 2; t++) begin
-        level4[h][t] = {1'b0, level3[h][2*t]} + {1'b0, level3[h][2*t+1]};
-      end
-      sum[h] = {1'b0, level4[h][0]} + {1'b0, level4[h][1]};
     end
     any_newly = 1'b0;
     for (int j = 0; j < 4; j++) begin
@@ -244,8 +236,10 @@ module mask_window #(
       mw_valid      <= ms_valid;
       mw_first      <= ms_valid & ms_first;
       mw_last       <= ms_valid & ms_last;
-      mw_delta_high <= sum[0];
-      mw_delta_low  <= sum[1];
+      for (int t = 0; t < 8; t++) begin
+        mw_delta_high[6*t +: 6] <= partial[0][t];
+        mw_delta_low[6*t +: 6]  <= partial[1][t];
+      end
       mw_masked     <= any_newly;
       if (ms_valid & ms_last) begin
         mw_eligible    <= ms_eligible;

@@ -325,11 +325,11 @@ module pan_mask #(
   logic [95:0]  cl_ordinal;
   logic [4:0]   cl_count;
   logic [63:0]  cl_ranked;
-  logic [63:0]  cl_sum_even;
-  logic [63:0]  cl_sum_odd;
+  logic [63:0]  cl_partial_even;
+  logic [63:0]  cl_partial_odd;
   logic         cl_break_any;
   logic [4:0]   cl_break_first;
-  logic [4:0]   cl_break_last;
+  logic [4:0]   cl_open_count;
   logic         cl_lead_clear;
   logic         cl_lead_separator;
   logic         cl_tail_digit;
@@ -377,11 +377,11 @@ module pan_mask #(
     .cl_ordinal        (cl_ordinal),
     .cl_count          (cl_count),
     .cl_ranked         (cl_ranked),
-    .cl_sum_even       (cl_sum_even),
-    .cl_sum_odd        (cl_sum_odd),
+    .cl_partial_even   (cl_partial_even),
+    .cl_partial_odd    (cl_partial_odd),
     .cl_break_any      (cl_break_any),
     .cl_break_first    (cl_break_first),
-    .cl_break_last     (cl_break_last),
+    .cl_open_count     (cl_open_count),
     .cl_lead_clear     (cl_lead_clear),
     .cl_lead_separator (cl_lead_separator),
     .cl_tail_digit     (cl_tail_digit),
@@ -435,11 +435,11 @@ module pan_mask #(
     .cl_ordinal        (cl_ordinal),
     .cl_count          (cl_count),
     .cl_ranked         (cl_ranked),
-    .cl_sum_even       (cl_sum_even),
-    .cl_sum_odd        (cl_sum_odd),
+    .cl_partial_even   (cl_partial_even),
+    .cl_partial_odd    (cl_partial_odd),
     .cl_break_any      (cl_break_any),
     .cl_break_first    (cl_break_first),
-    .cl_break_last     (cl_break_last),
+    .cl_open_count     (cl_open_count),
     .cl_lead_clear     (cl_lead_clear),
     .cl_lead_separator (cl_lead_separator),
     .cl_tail_digit     (cl_tail_digit),
@@ -541,8 +541,8 @@ module pan_mask #(
   logic         mw_eligible;
   logic         mw_udp;
   logic [15:0]  mw_cksum_old;
-  logic [8:0]   mw_delta_high;
-  logic [8:0]   mw_delta_low;
+  logic [47:0]  mw_delta_high;
+  logic [47:0]  mw_delta_low;
   logic         mw_masked;
   logic         mw_header;
   logic [10:0]  mw_header_addr;
@@ -684,6 +684,7 @@ module pan_mask #(
   egress_stage u_egress_stage (
     .clk            (clk_group[3]),
     .rst            (core_reset[3]),
+    .rst_n          (rst_n),
     .frame_released (frame_released),
     .lq_pop         (lq_pop),
     .lq_beats       (lq_beats),

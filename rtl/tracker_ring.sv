@@ -26,11 +26,11 @@ module tracker_ring #(
   input  logic [95:0]  cl_ordinal,
   input  logic [4:0]   cl_count,
   input  logic [63:0]  cl_ranked,
-  input  logic [63:0]  cl_sum_even,
-  input  logic [63:0]  cl_sum_odd,
+  input  logic [63:0]  cl_partial_even,
+  input  logic [63:0]  cl_partial_odd,
   input  logic         cl_break_any,
   input  logic [4:0]   cl_break_first,
-  input  logic [4:0]   cl_break_last,
+  input  logic [4:0]   cl_open_count,
   input  logic         cl_lead_clear,
   input  logic         cl_lead_separator,
   input  logic         cl_tail_digit,
@@ -66,8 +66,7 @@ module tracker_ring #(
   output logic [5:0]   tr_last_ordinal1
 );
 
-  localparam int SLOTS  = TRACKER_SLOTS;
-  localparam int GROUPS = (SLOTS + 7) / 8;
+  localparam int SLOTS = TRACKER_SLOTS;
 
   // ---------------------------------------------------------------------------
   // Saved state of the flow to load
@@ -75,20 +74,20 @@ module tracker_ring #(
 
   // Sampled in the cycle before the load beat is expanded, which is the first
   // cycle the read data is valid for a payload that starts in beat 2.
-  logic [79:0] saved;
-  logic        saved_open;
-  logic        saved_separator;
-  logic [4:0]  saved_count;
-  logic        unused_saved;
+  logic [4:0]  read_count;
+  logic [1:0]  saved_state;
+  logic [4:0]  saved_live;
+  logic [71:0] saved_digits;
+  logic        unused_read;
+
+  assign read_count  = (flow_read_data[6:2] > 5'd18) ? 5'd18 : flow_read_data[6:2];
+  assign unused_read = ^{flow_read_data[127:80], flow_read_data[7]};
 
   always_ff @(posedge clk) begin
-    saved <= flow_read_data[79:0];
+    saved_state  <= {flow_read_data[1] & flow_read_data[0], flow_read_data[0]};
+    saved_live   <= flow_read_data[0] ? read_count : 5'd0;
+    saved_digits <= flow_read_data[79:8];
   end
-
-  assign saved_open      = saved[0];
-  assign saved_separator = saved[1] & saved[0];
-  assign saved_count     = (saved[6:2] > 5'd18) ? 5'd18 : saved[6:2];
-  assign unused_saved    = ^{flow_read_data[127:80], saved[7]};
 
   // ---------------------------------------------------------------------------
   // Run state at the beat start
@@ -96,6 +95,7 @@ module tracker_ring #(
 
   logic [1:0] run_state;
   logic [5:0] pointer;
+  logic [5:0] window_base;
   logic       parity;
   logic [3:0] running_odd;
   logic [3:0] running_even;
@@ -104,6 +104,7 @@ module tracker_ring #(
   logic       load_now;
   logic [1:0] state_in;
   logic [5:0] pointer_in;
+  logic [5:0] window_base_in;
   logic       parity_in;
   logic [3:0] running_odd_in;
   logic [3:0] running_even_in;
@@ -112,12 +113,13 @@ module tracker_ring #(
   logic       separator_in;
 
   assign load_now        = cl_valid & cl_load;
-  assign state_in        = load_now ? {saved_separator, saved_open} : run_state;
+  assign state_in        = load_now ? saved_state : run_state;
   assign pointer_in      = load_now ? 6'd18 : pointer;
+  assign window_base_in  = load_now ? 6'd5 : window_base;
   assign parity_in       = load_now ? 1'b0 : parity;
   assign running_odd_in  = load_now ? 4'd0 : running_odd;
   assign running_even_in = load_now ? 4'd0 : running_even;
-  assign live_in         = load_now ? (saved_open ? saved_count : 5'd0) : live;
+  assign live_in         = load_now ? saved_live : live;
   assign open_in         = state_in[0];
   assign separator_in    = state_in[1];
 
@@ -125,19 +127,37 @@ module tracker_ring #(
   // Running sums at each rank boundary
   // ---------------------------------------------------------------------------
 
-  // beat_* hold the beat's prefix sums by rank k = 0 to 16; position_* the
-  // same sums for k = 1 to 16, doubling odd or even absolute positions.
-  logic [67:0] beat_even;
-  logic [67:0] beat_odd;
+  // Last two levels of the classifier's prefix network
+  logic [63:0] sum_even;
+  logic [63:0] sum_odd;
+
+  residue_prefix #(
+    .ENTRIES (16),
+    .FIRST   (2),
+    .COUNT   (2)
+  ) u_prefix_even (
+    .leaf   (cl_partial_even),
+    .prefix (sum_even)
+  );
+
+  residue_prefix #(
+    .ENTRIES (16),
+    .FIRST   (2),
+    .COUNT   (2)
+  ) u_prefix_odd (
+    .leaf   (cl_partial_odd),
+    .prefix (sum_odd)
+  );
+
+  // sum_* hold the beat's prefix sums for ranks k = 1 to 16 at bits 4k-1 to
+  // 4k-4; position_* the same sums doubling odd or even absolute positions.
   logic [63:0] position_odd;
   logic [63:0] position_even;
   logic [67:0] start_odd;
   logic [67:0] start_even;
 
-  assign beat_even     = {cl_sum_even, 4'd0};
-  assign beat_odd      = {cl_sum_odd, 4'd0};
-  assign position_odd  = parity_in ? cl_sum_even : cl_sum_odd;
-  assign position_even = parity_in ? cl_sum_odd : cl_sum_even;
+  assign position_odd  = parity_in ? sum_even : sum_odd;
+  assign position_even = parity_in ? sum_odd : sum_even;
 
   assign start_odd[3:0]  = running_odd_in;
   assign start_even[3:0] = running_even_in;
@@ -169,6 +189,8 @@ module tracker_ring #(
   logic [4:0] live_after;
   logic [6:0] pointer_sum;
   logic [5:0] pointer_after;
+  logic [6:0] window_base_sum;
+  logic [5:0] window_base_after;
 
   // The run open at the beat start ends ahead of the first digit when the
   // leading bytes close it
@@ -192,15 +214,22 @@ module tracker_ring #(
   end
 
   assign live_sum      = {1'b0, live_in} + {1'b0, cl_count};
-  assign live_after    = continues ? ((live_sum > 6'd19) ? 5'd19 : live_sum[4:0]) :
-                                     (cl_count - (cl_break_any ? cl_break_last : 5'd0));
+  assign live_after    = continues ? ((live_sum > 6'd19) ? 5'd19 : live_sum[4:0]) : cl_open_count;
   assign pointer_sum   = {1'b0, pointer_in} + {2'b00, cl_count};
   assign pointer_after = (pointer_sum >= 7'(SLOTS)) ? 6'(pointer_sum - 7'(SLOTS)) : pointer_sum[5:0];
 
+  // The pointer less 13 modulo the ring size, kept in its own register
+  assign window_base_sum   = {1'b0, window_base_in} + {2'b00, cl_count};
+  assign window_base_after = (window_base_sum >= 7'(SLOTS)) ? 6'(window_base_sum - 7'(SLOTS)) :
+                                                              window_base_sum[5:0];
+
+  // Ranks at and above the count hold zero, so the sum at rank 16 is the
+  // sum of the whole beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       run_state    <= 2'b00;
       pointer      <= 6'd0;
+      window_base  <= 6'(SLOTS - 13);
       parity       <= 1'b0;
       running_odd  <= 4'd0;
       running_even <= 4'd0;
@@ -208,9 +237,10 @@ module tracker_ring #(
     end else if (cl_valid) begin
       run_state    <= state_after;
       pointer      <= pointer_after;
+      window_base  <= window_base_after;
       parity       <= parity_in ^ cl_count[0];
-      running_odd  <= start_odd[4*cl_count +: 4];
-      running_even <= start_even[4*cl_count +: 4];
+      running_odd  <= start_odd[67:64];
+      running_even <= start_even[67:64];
       live         <= live_after;
     end
   end
@@ -221,38 +251,58 @@ module tracker_ring #(
     .clk     (clk),
     .advance (cl_valid),
     .load    (load_now),
-    .carried (saved[79:8]),
+    .carried (saved_digits),
     .ranked  (cl_ranked),
     .count   (cl_count),
     .history (history)
   );
 
   // ---------------------------------------------------------------------------
-  // New starts and carried starts onto the ring (edge 4)
+  // New starts and carried starts onto the ring
   // ---------------------------------------------------------------------------
 
-  // A start written here lies outside the window of its own beat, so it can
-  // be written one edge ahead of the test.
+  // New starts are written at edge 5, together with the test that reads the
+  // slots as they were; carried starts at edge 4, ahead of the test of the
+  // load beat. The beat ahead of a load beat has no payload, so both writes
+  // never fall on one slot at one edge.
+  logic [127:0]       start_sums;
+  logic [4:0]         start_count;
+  logic [5:0]         start_pointer;
   logic [143:0]       new_starts;
   logic [9*SLOTS-1:0] rotated;
   logic [143:0]       carried_starts;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_count <= 5'd0;
+    end else begin
+      start_count <= cl_valid ? cl_count : 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_pointer <= pointer_in;
+    for (int r = 0; r < 16; r++) begin
+      start_sums[8*r +: 8] <= {start_even[4*r +: 4], start_odd[4*r +: 4]};
+    end
+  end
+
   for (genvar r = 0; r < 16; r++) begin : g_new_start
-    assign new_starts[9*r +: 9] = {cl_valid & (cl_count > 5'(r)),
-                                   start_even[4*r +: 4], start_odd[4*r +: 4]};
+    assign new_starts[9*r +: 9] = {start_count > 5'(r), start_sums[8*r +: 8]};
   end
 
   start_rotator #(
     .SLOTS (SLOTS),
     .WIDTH (9)
   ) u_start_rotator (
-    .offset (pointer_in),
+    .offset (start_pointer),
     .starts (new_starts),
     .slots  (rotated)
   );
 
   flow_expand u_flow_expand (
-    .digits (saved[79:8]),
+    .clk    (clk),
+    .digits (flow_read_data[79:8]),
     .starts (carried_starts)
   );
 
@@ -263,18 +313,46 @@ module tracker_ring #(
   logic       select_now;
   logic [3:0] compare_now;
   logic [6:0] window_sum;
+  logic [5:0] window_first;
   logic [5:0] window_now;
   logic       accept0;
   logic       accept1;
   logic [6:0] window_valid_now;
 
-  assign select_now  = parity_in ^ length0[0];
-  assign compare_now = select_now ? start_odd[4*length0 +: 4] : start_even[4*length0 +: 4];
+  // Test sums at the end of the run open at the beat start: the running sums
+  // when it ends ahead of the first digit, else the sums at its first break.
+  // The beat's own sum for an end at rank k doubles ranks of the parity of k,
+  // so it needs no parity swap.
+  logic [67:0] end_sums;
+  logic        select_first;
+  logic [3:0]  compare_first;
+  logic [3:0]  compare_start;
+
+  assign end_sums[3:0] = 4'd0;
+
+  for (genvar k = 1; k < 17; k++) begin : g_end_sum
+    if ((k % 2) == 0) begin : g_even_end
+      assign end_sums[4*k +: 4] = sum_even[4*(k-1) +: 4];
+    end else begin : g_odd_end
+      assign end_sums[4*k +: 4] = sum_odd[4*(k-1) +: 4];
+    end
+  end
+
+  assign select_first  = parity_in ^ cl_break_first[0];
+  assign compare_start = parity_in ? running_odd_in : running_even_in;
+  assign select_now    = break_start ? parity_in : select_first;
+  assign compare_now   = break_start ? compare_start : compare_first;
+
+  residue_add u_add_compare (
+    .a   (select_first ? running_odd_in : running_even_in),
+    .b   (end_sums[4*cl_break_first +: 4]),
+    .sum (compare_first)
+  );
 
   // Slot of the start that gives length 13
-  assign window_sum = {1'b0, pointer_in} + {2'b00, length0} + 7'(SLOTS - 13);
-  assign window_now = (window_sum >= 7'(2 * SLOTS)) ? 6'(window_sum - 7'(2 * SLOTS)) :
-                      (window_sum >= 7'(SLOTS)) ? 6'(window_sum - 7'(SLOTS)) : window_sum[5:0];
+  assign window_sum   = {1'b0, window_base_in} + {2'b00, cl_break_first};
+  assign window_first = (window_sum >= 7'(SLOTS)) ? 6'(window_sum - 7'(SLOTS)) : window_sum[5:0];
+  assign window_now   = break_start ? window_base_in : window_first;
 
   assign accept0 = cl_valid & event0 & cl_mask_enable &
                    (({3'd0, cl_frame_digits} + {1'b0, length0}) >= 6'd5);
@@ -293,16 +371,26 @@ module tracker_ring #(
   logic [3:0] inbeat0_now;
   logic [3:0] inbeat1_now;
 
-  assign first_sum  = cl_break_first[0] ? beat_odd[4*cl_break_first +: 4] :
-                                          beat_even[4*cl_break_first +: 4];
-  assign second_sum = cl_second_end[0] ? beat_odd[4*cl_second_end +: 4] :
-                                         beat_even[4*cl_second_end +: 4];
+  // Only ends at ranks 13 to 16 can close a 13-digit start of this beat;
+  // entry k mod 4 holds the sum for end k
+  logic [15:0] late_sums;
+
+  assign late_sums  = {sum_odd[59:56], sum_even[55:52], sum_odd[51:48], sum_even[63:60]};
+  assign first_sum  = late_sums[4*cl_break_first[1:0] +: 4];
+  assign second_sum = late_sums[4*cl_second_end[1:0] +: 4];
+
+  // Sums ahead of ranks 0 to 3
+  logic [15:0] head_even;
+  logic [15:0] head_odd;
+
+  assign head_even = {sum_even[11:0], 4'd0};
+  assign head_odd  = {sum_odd[11:0], 4'd0};
 
   for (genvar r = 0; r < 4; r++) begin : g_inbeat_hit
     logic second_equal;
 
-    assign first_hit[r] = first_sum == (cl_break_first[0] ? beat_odd[4*r +: 4] : beat_even[4*r +: 4]);
-    assign second_equal = second_sum == (cl_second_end[0] ? beat_odd[4*r +: 4] : beat_even[4*r +: 4]);
+    assign first_hit[r] = first_sum == (cl_break_first[0] ? head_odd[4*r +: 4] : head_even[4*r +: 4]);
+    assign second_equal = second_sum == (cl_second_end[0] ? head_odd[4*r +: 4] : head_even[4*r +: 4]);
 
     if (r == 3) begin : g_last_rank
       assign second_hit[r] = second_equal;
@@ -330,8 +418,8 @@ module tracker_ring #(
   logic [3:0]          inbeat1;
   logic [5:0]          last_ordinal0;
   logic [5:0]          last_ordinal1;
-  (* keep *) logic [4*GROUPS-1:0] compare_group;
-  (* keep *) logic [GROUPS-1:0]   select_group;
+  logic [3:0]          compare_sum;
+  logic                select_odd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -349,8 +437,8 @@ module tracker_ring #(
     window_index  <= window_now;
     last_ordinal0 <= cl_ordinal_base + {1'b0, length0} - 6'd1;
     last_ordinal1 <= cl_ordinal_base + {1'b0, cl_second_end} - 6'd1;
-    compare_group <= {GROUPS{compare_now}};
-    select_group  <= {GROUPS{select_now}};
+    compare_sum   <= compare_now;
+    select_odd    <= select_now;
   end
 
   // ---------------------------------------------------------------------------
@@ -377,8 +465,8 @@ module tracker_ring #(
       .start_sums   (rotated[9*s +: 8]),
       .load_enable  (load_enable),
       .load_sums    (load_sums),
-      .select_odd   (select_group[s/8]),
-      .compare      (compare_group[4*(s/8) +: 4]),
+      .select_odd   (select_odd),
+      .compare      (compare_sum),
       .match        (slot_match[s])
     );
   end
