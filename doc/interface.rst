@@ -81,7 +81,8 @@ packed frame leaves with the ``tkeep`` it came with.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``. It is low while
 ``rst_n`` is low, during the flow-table clear after reset, while memory BIST
 runs, and while the buffer (1,536 beats) or the length queue (160 frames) is
-full. Beats past the 576th of a frame are accepted and dropped.
+full. A beat's credit comes back two cycles after the beat leaves at the
+egress. Beats past the 576th of a frame are accepted and dropped.
 
 ``m_axis_tvalid`` stays high until the beat is taken, and the beat does not
 change while it waits. The egress may hold ``m_axis_tready`` low for any

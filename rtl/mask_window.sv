@@ -57,7 +57,6 @@ module mask_window #(
   logic [5:0]  slot_ordinal [1:3][16];
   logic [15:0] slot_mask    [1:3];
 
-  logic [15:0] cur_digit;
   logic [3:0]  cur_value   [0:3][16];
   logic [5:0]  cur_ordinal [0:3][16];
   logic [15:0] cur_present [0:3];
@@ -78,7 +77,6 @@ module mask_window #(
         cur_ordinal[j][i] = slot_ordinal[j][i];
       end
     end
-    cur_digit      = ms_digit;
     cur_present[0] = ms_digit;
     cur_mask[0]    = '0;
     for (int j = 1; j < 4; j++) begin
@@ -120,9 +118,10 @@ module mask_window #(
   // Masked byte sums
   // ---------------------------------------------------------------------------
 
-  // Even lanes are even frame offsets (weight 256), odd lanes odd ones. Each
-  // group of four lanes gives its own partial sum, and the checksum unit adds
-  // the eight in carry-save form, which keeps this stage to two adder levels.
+  // Even lanes are even frame offsets (weight 256), odd lanes odd ones. Every
+  // four lanes of one parity give a partial sum, and the checksum unit adds
+  // the eight of each parity in carry-save form, so this stage keeps to two
+  // adder levels.
   logic [3:0] term     [2][32];
   logic [4:0] level1   [2][16];
   logic [5:0] partial  [2][8];
@@ -191,7 +190,7 @@ module mask_window #(
 
   always_ff @(posedge clk) begin
     if (ms_valid) begin
-      slot_digit[1] <= cur_digit;
+      slot_digit[1] <= ms_digit;
       slot_digit[2] <= slot_digit[1];
       slot_digit[3] <= slot_digit[2];
       for (int i = 0; i < 16; i++) begin

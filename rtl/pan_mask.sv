@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module pan_mask #(
-  parameter int TRACKER_SLOTS = 40
+  parameter int TRACKER_SLOTS = 36
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -920,7 +920,8 @@ module pan_mask_tb;
         fail($sformatf("s_axis_tready low with space in the block (%0d frames, %0d beats held)",
                        held_frames, held_beats));
       end
-      if (checks[CHECK_CREDITS] && egress_stalled_for >= 32 && !offer_flags[BEAT_NOT_STORED]
+      // A credit comes back two cycles after its beat leaves, so no beat may leave at this edge
+      if (checks[CHECK_CREDITS] && egress_stalled_for >= 32 && m_axis_tready !== 1'b1 && !offer_flags[BEAT_NOT_STORED]
           && held_beats < BUFFER_BEATS && (held_frames < LENGTH_QUEUE || !offer_flags[BEAT_FIRST])) begin
         fail($sformatf("s_axis_tready low with credits left (%0d frames, %0d beats held)",
                        held_frames, held_beats));
