@@ -35,7 +35,7 @@ mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
 xcheck:
-	scripts/xcheck.sh build/xcheck
+	XCHECK_WORK=build/xcheck scripts/xcheck.sh
 
 # ---------------------------------------------------------------------------
 # Constraints and taps on the placed database

@@ -161,6 +161,8 @@ Four timing modes are signed off.
 
 Whenever ``test_mode`` is high the macros are idle: ``ce_in``, ``we_in``,
 ``wen_in`` and ``ren_in`` are held low and their clock gates are closed.
+While ``test_mode`` is low, ``scan_en`` has no effect on the function: the
+clock muxes select ``clk`` and ``hclk`` whatever its level.
 
 4.3 Resets
 ----------

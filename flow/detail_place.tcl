@@ -20,6 +20,7 @@ repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+connect_supplies
 
 estimate_parasitics -placement
 report_design_area

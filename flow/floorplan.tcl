@@ -29,7 +29,7 @@ set growth 1.25
 set target 0.53
 set l_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $target}]
 set side [expr {sqrt($l_area / 0.75)}]
-if {[info exists ::env(FLOW_DIE_SIDE)]} {
+if {[info exists ::env(FLOW_DIE_SIDE)] && $::env(FLOW_DIE_SIDE) ne ""} {
   set side $::env(FLOW_DIE_SIDE)
 }
 

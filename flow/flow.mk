@@ -6,8 +6,10 @@ FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 4
 FLOW_RTL   ?= rtl
 
+# A fixed die side in um once the outline is frozen; empty sizes it from the netlist
+FLOW_DIE_SIDE ?=
+
 FLOW_ORFS    = $(abspath $(FLOW_BUILD))/orfs
-FLOW_RESULTS = $(FLOW_ORFS)/results/asap7/pan_mask/base
 FLOW_STAGE   = flow/stage.sh
 FLOW_SDC     = constraints/pan_mask_flow.sdc
 FLOW_COMMON  = flow/open.tcl flow/util.tcl constraints/pan_mask_flow.sdc constraints/clocks.sdc \
@@ -24,13 +26,13 @@ define flow_stage
 	$(FLOW_STAGE) $(FLOW_BUILD)/$(1).hash $(FLOW_BUILD)/$(1).odb \
 	  -- $(2) flow/$(3).tcl $(FLOW_COMMON) $(4) -- \
 	  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(FLOW_BUILD)/$(1).odb FLOW_SDC=$(FLOW_SDC) \
-	  FLOW_BUILD=$(FLOW_BUILD) FLOW_BUMPS=$(FLOW_BUILD)/bumps.tcl \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_BUMPS=$(FLOW_BUILD)/bumps.tcl FLOW_DIE_SIDE=$(FLOW_DIE_SIDE) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(3).tcl
 endef
 
 .PHONY: synth floorplan macros pins taps bumps pdn scan global_place detail_place place \
-        check-floorplan check-floorplan-fault place-report
+        check-floorplan check-floorplan-fault place-report mode-report
 
 synth:
 	mkdir -p $(FLOW_BUILD)
@@ -67,17 +69,19 @@ detail_place: global_place
 	$(call flow_stage,9_detail_place,$(FLOW_BUILD)/8_global_place.odb,detail_place)
 
 place: detail_place
-	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) check-floorplan
+	$(FLOW_CHECK) $(FLOW_BUILD)/9_detail_place.odb
 
 # Floorplan and scan targets on the placed database
+FLOW_CHECK = openroad -python -exit scripts/check_floorplan.py
+
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/9_detail_place.odb
+	$(FLOW_CHECK) $(FLOW_BUILD)/9_detail_place.odb
 
 # The same check must fail on a database with one ingress pin on the west edge
-check-floorplan-fault:
+check-floorplan-fault: detail_place
 	FLOW_INPUT=$(FLOW_BUILD)/9_detail_place.odb FLOW_OUTPUT=$(FLOW_BUILD)/fault_pin.odb \
 	  $(FLOW_OPENROAD) flow/fault_pin.tcl
-	! openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/fault_pin.odb \
+	! $(FLOW_CHECK) $(FLOW_BUILD)/fault_pin.odb \
 	  > $(FLOW_BUILD)/fault_pin.log 2>&1
 	grep -q "s_axis_tdata\[0\]" $(FLOW_BUILD)/fault_pin.log
 	@echo "check_floorplan.py rejects the moved pin"
@@ -88,3 +92,14 @@ place-report: detail_place
 	  FLOW_REPORTS=$(FLOW_BUILD)/reports PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/place_report.log flow/place_report.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/reports/placed_boxes.txt $(FLOW_BUILD)/reports/placed.png
+
+# Placed timing in each sign-off mode, with its own constraints
+FLOW_MODES = func shift capture mbist
+
+mode-report: detail_place
+	for mode in $(FLOW_MODES); do \
+	  env FLOW_INPUT=$(FLOW_BUILD)/9_detail_place.odb MODE_SDC=constraints/pan_mask_$$mode.sdc \
+	    FLOW_REPORTS=$(FLOW_BUILD)/reports PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/mode_$$mode.log flow/mode_report.tcl || exit 1; \
+	done
+	grep -h "FLOW: .* problems\|worst slack\|tns" $(FLOW_BUILD)/mode_*.log

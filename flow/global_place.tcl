@@ -12,8 +12,9 @@ if {$problems} {
 }
 
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+connect_supplies
 
-# Nothing left in the notch or over a macro
+# Placed timing
 estimate_parasitics -placement
 report_design_area
 report_wns

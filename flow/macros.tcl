@@ -54,8 +54,24 @@ set flow_x [expr {0.55 * $half - $ram_width - $flow_channel / 2.0}]
 place_macro -macro_name [lindex $flows 0] -location [list $flow_x $flow_y] -orientation MY
 place_macro -macro_name [lindex $flows 1] -location [list [expr {$flow_x + $ram_width + $flow_channel}] $flow_y] -orientation R0
 
+# Every macro clear of the notch and of the others
+set notch [expr {round($half * [$block getDbUnitsPerMicron])}]
+set placed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMax] > $notch && [$box yMax] > $notch} {
+    fail "[$inst getName] reaches into the notch"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
 }
 
 # No rows under the macros and their halo

@@ -4,7 +4,6 @@
 
 source flow/util.tcl
 suppress_message STA 1212
-suppress_message ORD 2011
 
 # Slow corner, LVT first
 set platform_lib $::env(PLATFORM_DIR)/lib/NLDM

@@ -75,16 +75,6 @@ foreach net {VDD VSS} {
     fail "$net has shapes or pins that do not reach the grid"
   }
 }
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { incr open_supplies }
-  }
-}
-if {$open_supplies} {
-  fail "$open_supplies supply pins are not connected"
-}
+connect_supplies
 
 write_stage

@@ -43,9 +43,9 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
-global_connect
+connect_supplies
 
-puts "FLOW: $swapped flops swapped to SDFH, [llength $kept] sequential cells kept"
+puts "FLOW: $swapped flops swapped to SDFH, [llength $kept] sequential cells without a scan twin kept"
 foreach name $kept { puts "FLOW:   kept $name" }
 if {$swapped == 0} {
   fail "no flop was swapped"

@@ -23,10 +23,7 @@ proc fail {message} {
   exit 1
 }
 
-# Microns to database units and back
-proc dbu {microns} {
-  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
+# Database units to microns
 proc um {units} {
   return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -103,4 +100,19 @@ proc write_boxes {path} {
     }
   }
   close $out
+}
+
+# Connect every supply pin, and stop if one stays open
+proc connect_supplies {} {
+  global_connect
+  set open_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} { incr open_pins }
+    }
+  }
+  if {$open_pins} {
+    fail "$open_pins supply pins are not connected"
+  }
 }

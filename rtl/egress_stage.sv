@@ -315,7 +315,7 @@ module egress_stage #(
   assign m_axis_tdata  = out_entry[0][EW-1 -: 128];
   assign m_axis_tkeep  = out_entry[0][25:10];
   assign m_axis_tuser  = out_entry[0][9:1];
-  assign m_axis_tlast  = out_entry[0][0];
+  assign m_axis_tlast  = out_valid & out_entry[0][0];
 
   // ---------------------------------------------------------------------------
   // Checks
