@@ -209,9 +209,12 @@ on that side, and the next access starts cleanly.
 4.4 Tester timing
 -----------------
 
-In shift mode ``scan_clk`` runs at 200 MHz. The tester drives ``scan_in``
-half a shift period (2.5 ns) after the shift edge and strobes ``scan_out`` at
-the end of the period. ``scan_en`` and ``test_mode`` change only in a tester
+In shift mode ``scan_clk`` runs at 200 MHz. The tester drives ``scan_in``,
+and every other input, half a shift period (2.5 ns) after the shift edge and
+strobes ``scan_out``, and every other output, at the end of the period, which
+must find the output settled 0.5 ns before. In the other modes the tester
+strobes ``mbist_done`` and ``mbist_fail`` with half a ``clk`` period
+(444 ps) of budget after the edge, and ``hresetn`` carries the AHB budget. ``scan_en`` and ``test_mode`` change only in a tester
 cycle with no ``scan_clk`` pulse and with ``clk`` low, at least 2 ns after
 the last group's shift clock has fallen, because ``scan_en`` selects the
 clock muxes. Capture cycles use ``clk`` at 888.9 ps.

@@ -10,7 +10,10 @@ export SDC_FILE        = $(PAN_MASK_ROOT)/constraints/pan_mask_flow.sdc
 # Read the SystemVerilog with slang
 export SYNTH_HDL_FRONTEND = slang
 
-# Slow corner; LVT first, so flops, tie cells and clock buffers are LVT
+# Slow corner. The first Vt gives the flops, tie cells and clock buffers:
+# LVT, whose clock-to-output and setup leave more of the 888.9 ps cycle than
+# RVT, while SLVT is left to repair, to stay under 35% of the cells and keep
+# its leakage out of the flops.
 export CORNER          = WC
 export ASAP7_USE_VT    = LVT RVT SLVT
 

@@ -29,7 +29,7 @@ set mask_width  8.36
 set mask_height 33.6
 
 # Buffer row across the south arm. Each bank is a mirrored pair whose pins
-# face a shared channel; the west macro is flipped so its pins face east.
+# face a shared channel, so the west macro is flipped to face east.
 set row_y   14.04
 set channel 24.0
 set edge    6.0

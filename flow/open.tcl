@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 guard_queries
 read_sdc $::env(FLOW_SDC)
 
-# Parasitic estimates; the clock net on M5 as built
+# Parasitic estimates, with clock nets on M5 where the tree will run
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 

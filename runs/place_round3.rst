@@ -56,8 +56,5 @@ the clock tree and says little yet.
    run time, synthesis to placement      15 min 50 s           11 min 43 s
    ====================================  ====================  ====================
 
-The placement picture is ``runs/place_round3.png``: the buffer pairs across
-the south arm with the mask macros at the top of their channels, the flow-state
-pair on the north edge of the west arm, and the logic hub west and south-west
-of the notch corner. Not checked here: timing with a clock tree, extracted
-parasitics and the fast corner, and the scan chains, which are not stitched.
+Not checked here: timing with a clock tree, extracted parasitics and the
+fast corner, and the scan chains, which are not stitched.

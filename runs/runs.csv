@@ -2,3 +2,4 @@ run,stage,cells_synth,die_side_um,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_u
 place_round1,detail_place,63286,232.74,-687.6,-1361.25,18.0,0,n/a,9011,53.2,runs/place_round1.rst
 place_round2,detail_place,61287,236.52,-132.6,-7.23,39.2,0,n/a,8829,51.1,runs/place_round2.rst
 place_round3,detail_place,60911,236.52,1.6,0.00,40.6,0,n/a,8496,50.3,runs/place_round3.rst
+place_round4,detail_place,59862,235.44,0.42,0.00,40.5,0,n/a,8418,50.5,runs/place_round4.rst

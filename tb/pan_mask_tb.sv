@@ -26,6 +26,7 @@ module pan_mask_tb;
   localparam logic [7:0] S_MBIST_WAIT = 8'd9;
   localparam logic [7:0] S_WAIT_READY = 8'd10;
   localparam logic [7:0] S_FAULT      = 8'd11;
+  localparam logic [7:0] S_SCAN       = 8'd12;
   localparam logic [7:0] S_END        = 8'd15;
 
   localparam logic [7:0] A_WRITE          = 8'd1;
@@ -458,6 +459,10 @@ module pan_mask_tb;
             memory_fault_pkg::ram_stuck = arg0[0];
             memory_fault_pkg::regfile_stuck = arg0[1];
           end
+        end
+        S_SCAN: begin
+          scan_en = arg0[0];
+          @(negedge clk);
         end
         S_END: begin
           break;

@@ -9,7 +9,7 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/placed.png" width="320" alt="Placed layout">
+<img src="runs/place_round3.png" width="320" alt="Placed layout">
 
 The picture is the placed layout (standard cells blue, macros orange, pins
 red) on the L-shaped floorplan; the port's MAC and PCS fill the north-east
