@@ -18,61 +18,61 @@ marked *first layout* are covered by runs that need the routed design.
 
 .. table:: Findings of the first review
 
-   ====  ========  ==================================================  ==================================================  ==========================================
-   #     Severity  Failing case                                        Fix                                                 Cover
-   ====  ========  ==================================================  ==================================================  ==========================================
-   R1    serious   Back-to-back packets of one flow: the second read   A packet of the flow that the tracker holds keeps   bench ``test=flows``: same-flow pairs with
-                   the flow table before the first had saved its open  the live slots and reads no table; other flows are  the PAN split at every digit, TCP and UDP,
-                   run, so a PAN split 10 and 6 was half unmasked.     read early, with a held write bypassed              gaps of 0 to 6 cycles, and another flow's
-                                                                       (specification 2.3, 5.4).                           4-beat frame between
-   R2    serious   The carry was tied to TLAST: padded segments saved  The payload end (IP length) tests and saves the     bench ``test=flows``: padded, unpadded and
-                   nothing and a zero-payload segment ended the run.   open run; padding is never examined; no payload,    zero-payload segments between two parts
-                                                                       no change (2.1, 2.3).                               of a PAN
-   R3    serious   With the egress stalled, frames found the           Credits at admission, a frame credit with the       bench ``test=backpressure``: egress held
-                   descriptor FIFO full 9 cycles after TLAST and were  first beat and a beat credit with every beat         200 cycles with bursts of 1- and 4-beat
-                   lost.                                               (6.2).                                              frames; ``tready`` falls at 160 frames
-   R4    serious   The kit's macro models OR each write into the old   Own models with plain writes and the LEF's ports,   bench ``test=workload`` (over 1,536
-                   word and the register file's model has single-port  and a stuck-bit variant (6.3).                      beats), ``test=mbist`` and
-                   pins, so March C- cannot pass.                                                                          ``test=mbist_stuck``
-   R5    serious   Utilisation sized on the synthesized area grows to  Judged on the routed layout, 53% within a point;    CI floorplan check at placement; the
-                   56 to 60% after scan and repair.                    trial box with 25% growth; outline fixed from the   final check with the first layout
-                                                                       first routed layout (7).
-   R6    serious   Scan-port registers of staggered groups lie 600 to  Chain-end registers listed as clocked apart; each   first layout: ``signoff run --only timing``
-                   840 ps from the mean arrival, beyond sign-off's     scan port's budget counts from its own group (8.1). in ``shift``
+   ====  ========  ===================================================  ===================================================  =============================================
+   #     Severity  Failing case                                         Fix                                                  Cover
+   ====  ========  ===================================================  ===================================================  =============================================
+   R1    serious   Back-to-back packets of one flow: the second read    A packet of the flow that the tracker holds keeps    bench ``test=carry``: same-flow pairs with
+                   the flow table before the first had saved its open   the live slots and reads no table; other flows are   the PAN split at every digit, TCP and UDP,
+                   run, so a PAN split 10 and 6 was half unmasked.      read early, with a held write bypassed               gaps of 0 to 6 cycles, and another flow's
+                                                                        (specification 2.3, 5.4).                            4-beat frame between
+   R2    serious   The carry was tied to TLAST: padded segments saved   The payload end (IP length) tests and saves the      bench ``test=segments``: padded, unpadded and
+                   nothing and a zero-payload segment ended the run.    open run; padding is never examined; no payload,     zero-payload segments between two parts
+                                                                        no change (2.1, 2.3).                                of a PAN
+   R3    serious   With the egress stalled, frames found the            Credits at admission, a frame credit with the        bench ``test=egress``: egress held
+                   descriptor FIFO full 9 cycles after TLAST and were   first beat and a beat credit with every beat         200 cycles with bursts  of 1- and 4-beat
+                   lost.                                                (6.2).                                               frames; ``tready`` falls at 160 frames
+   R4    serious   The kit's macro models OR each write into the old    Own models with plain writes and the LEF's ports,    bench ``test=workload`` (over 1,536
+                   word and the register file's model has single-port   and a stuck-bit variant (6.3).                       beats), ``test=bist`` and
+                   pins, so March C- cannot pass.                                                                            ``test=bist_stuck``
+   R5    serious   Utilisation sized on the synthesized area grows to   Judged on the routed layout, 53% within a point;     CI floorplan check at placement; the
+                   56 to 60% after scan and repair.                     trial box with 25% growth; outline fixed from the    final check with the first layout
+                                                                        first routed layout (7).
+   R6    serious   Scan-port registers of staggered groups lie 600 to   Chain-end registers listed as clocked apart; each    first layout: ``signoff run --only timing``
+                   840 ps from the mean arrival, beyond sign-off's      scan port's budget counts from its own group (8.1).  in ``shift``
                    window.
-   R7    serious   Kit Liberty charges clock-pin energy on every edge, Macro clocks gated by their access enable; macros   first layout: ``signoff run --only
-                   and BIST and capture could run every macro at       idle in test mode; M8 and M9 sized for BIST (6.4,   power,ir``; the project's IR script in
-                   full rate over the macro row.                       8.2).                                               ``shift``, ``capture`` and ``mbist``
-   R8    serious   HREADYOUT low in reset refused address phases; a    ``hresetn`` taken synchronously, HREADYOUT high in  bench ``test=registers`` and
-                   synchronizer on ``hresetn`` lost the first write;   reset, core access in core reset ends at once with  ``test=ahb_reset``: access in the first and
-                   a core read in ``rst_n`` stalled the fabric.        ERROR (4.3).                                        second cycle after ``hresetn``, counter
-                                                                                                                           read during a long ``rst_n``
-   R9    serious   The scan flop's unconditional D hold arc fails      ``shift`` cuts hold into scan-flop D pins and idle  shift-mode hold at FF after placement by
-                   every functional path from an earlier group into a  macro inputs; a script shows that no scan path      launch and capture group; the chain
-                   later one by 255 to 855 ps at FF.                   crosses a group (8.1).                              script with the first layout
-   R10   serious   ``scan_en`` changed while groups 1 to 3 are still   ``scan_en`` changes only with no ``scan_clk``       first layout: the project's scan
-                   high makes an extra edge, and 12 of 16 chains       pulse and ``clk`` low (4.4).                        simulation of load, capture and unload
-                   unload one bit off.                                                                                     with the tester timing
-   R11   minor     The descriptor had no flow index or rewrite flag.   Flow index and new checksum (0: no rewrite) in the  every bench run compares ``m_axis_tuser``
-                                                                       header mask bits (6.2).                             with the ingress TUSER
-   R12   minor     Two run ends in one beat also occur with the first  "An end in lanes 0 to 2" (5.2).                     bench ``test=masking``: directed beats
-                   end in lane 2.                                                                                          with the first end in lanes 0, 1 and 2
-   R13   minor     Cycle 4's prefix network is about 109 ps long.      First level of the prefix network at edge 2 (5.1).  placed setup at SS (``runs/``)
-   R14   minor     A turn register inside a cell-free channel.         The bus crosses the macro row on M5 to M7 and is    CI floorplan check
-                                                                       registered beside its bank (7).
-   R15   minor     In shift the AHB tree below the fifth mux is not    Matched delay on the fifth mux's shift input        first layout: the skew script in
-                   balanced with group 0's.                            (8.1).                                              ``shift`` at SS and FF
-   R16   minor     The last mask word could be read the cycle after    The frame is released by the write that completes   bench ``test=masking``: 60- and 64-byte
-                   it is written; a register on the east mask path     it, in order (6.1).                                 packets with a PAN in an east bank
+   R7    serious   Kit Liberty charges clock-pin energy on every edge,  Macro clocks gated by their access enable; macros    first layout: ``signoff run --only
+                   and BIST and capture could run every macro at        idle in test mode; M8 and M9 sized for BIST (6.4,    power,ir``; the project's IR script in
+                   full rate over the macro row.                        8.2).                                                ``shift``, ``capture`` and ``mbist``
+   R8    serious   HREADYOUT low in reset refused address phases; a     ``hresetn`` taken synchronously, HREADYOUT high in   bench ``test=registers`` and
+                   synchronizer on ``hresetn`` lost the first write;    reset, core access in core reset ends at once with   ``test=resets``: access in the first and
+                   a core read in ``rst_n`` stalled the fabric.         ERROR (4.3).                                         second cycle after ``hresetn``, counter
+                                                                                                                             read during a long ``rst_n``
+   R9    serious   The scan flop's unconditional D hold arc fails       ``shift`` cuts hold into scan-flop D pins and idle   shift-mode hold at FF after placement by
+                   every functional path from an earlier group into a   macro inputs; a script shows that no scan path       launch and capture group; the chain
+                   later one by 255 to 855 ps at FF.                    crosses a group (8.1).                               script with the first layout
+   R10   serious   ``scan_en`` changed while groups 1 to 3 are still    ``scan_en`` changes only with no ``scan_clk``        first layout: the project's scan
+                   high makes an extra edge, and 12 of 16 chains        pulse and ``clk`` low (4.4).                         simulation of load, capture and unload
+                   unload one bit off.                                                                                       with the tester timing
+   R11   minor     The descriptor had no flow index or rewrite flag.    Flow index and new checksum (0: no rewrite) in the   every bench run compares ``m_axis_tuser``
+                                                                        header mask bits (6.2).                              with the ingress TUSER
+   R12   minor     Two run ends in one beat also occur with the first   "An end in lanes 0 to 2" (5.2).                      bench ``test=segments``: directed beats
+                   end in lane 2.                                                                                            with the first end in lanes 0, 1 and 2
+   R13   minor     Cycle 4's prefix network is about 109 ps long.       First level of the prefix network at edge 2 (5.1).   placed setup at SS (``runs/``)
+   R14   minor     A turn register inside a cell-free channel.          The bus crosses the macro row on M5 to M7 and is     CI floorplan check
+                                                                        registered beside its bank (7).
+   R15   minor     In shift the AHB tree below the fifth mux is not     Matched delay on the fifth mux's shift input         first layout: the skew script in
+                   balanced with group 0's.                             (8.1).                                               ``shift`` at SS and FF
+   R16   minor     The last mask word could be read the cycle after     The frame is released by the write that completes    bench ``test=long``: 60- and 64-byte
+                   it is written; a register on the east mask path      it, in order (6.1).                                  packets with a PAN in an east bank
                    would break the order.
-   R17   minor     Gated registers whose enable is low in reset never  Every clock-gate enable forced on in reset (4.3).   ``scripts/xcheck.sh``: Icarus four-state
-                   reset.                                                                                                  run
-   R18   minor     The mask register files have no ``ce`` and wrote    ``wen`` and ``ren`` held low in test mode (4.2).    first layout: gate-level shift simulation
-                   random words in shift.                                                                                  asserts no macro enable in shift
-   R19   minor     After ``rst_n`` in mid-frame the tail was parsed    Beats up to the first TLAST after ``rst_n`` are     bench ``test=core_reset``: reset in
-                   as a new frame and passed with its digits.          dropped and counted (2.2).                          mid-frame of a packet whose second half
-                                                                                                                           holds a valid PAN
-   ====  ========  ==================================================  ==================================================  ==========================================
+   R17   minor     Gated registers whose enable is low in reset never   Every clock-gate enable forced on in reset (4.3).    ``scripts/xcheck.sh``: Icarus four-state
+                   reset.                                                                                                    run
+   R18   minor     The mask register files have no ``ce`` and wrote     ``wen`` and ``ren`` held low in test mode (4.2).     first layout: gate-level shift simulation
+                   random words in shift.                                                                                    asserts no macro enable in shift
+   R19   minor     After ``rst_n`` in mid-frame the tail was parsed     Beats up to the first TLAST after ``rst_n`` are      bench ``test=resets``: reset in
+                   as a new frame and passed with its digits.           dropped and counted (2.2).                           mid-frame of a packet whose second half
+                                                                                                                             holds a valid PAN
+   ====  ========  ===================================================  ===================================================  =============================================
 
 2. Second review
 ================
@@ -82,19 +82,19 @@ following table. Each held for the plan and is fixed in the specification.
 
 .. table:: Findings of the second review
 
-   ====  ========  ==================================================  ==================================================  ==========================================
+   ====  ========  ==================================================  ==================================================  ============================================
    #     Severity  Failing case                                        Fix                                                 Cover
-   ====  ========  ==================================================  ==================================================  ==========================================
-   S1    serious   Sixteen descriptors stall ingress for about 530     A 160-entry length queue, and the other descriptor  bench ``test=jumbo``: a 9,216-byte frame
+   ====  ========  ==================================================  ==================================================  ============================================
+   S1    serious   Sixteen descriptors stall ingress for about 530     A 160-entry length queue, and the other descriptor  bench ``test=long``: a 9,216-byte frame
                    cycles when 60-byte frames follow a 9,216-byte      fields in the mask bits of the frame's first two    and 60-byte frames without gaps;
                    frame, with half the buffer free.                   beats, which are always header (6.2).               ``tready`` stays high
-   S2    serious   A packet without payload between two flows made     The walker keeps the flow of the last frame that    bench ``test=flows``: A ends in 8 digits,
+   S2    serious   A packet without payload between two flows made     The walker keeps the flow of the last frame that    bench ``test=segments``: A ends in 8 digits,
                    the next packet of the second flow continue the     had a payload, and skips the table read only when   B sends a bare ACK, then a payload that
                    first flow's digits, and lose its own.              the new frame's flow equals it (2.3, 5.4).          continues B's own saved run
-   S3    serious   A mask word can be written while the egress reads   The mask write waits a cycle when the read port     bench ``test=collision``: frames whose
+   S3    serious   A mask word can be written while the egress reads   The mask write waits a cycle when the read port     bench ``test=egress``: frames whose
                    it; a 1R1W macro does not define that read.         addresses the same word; the register-file model    boundaries share mask words, with egress
                                                                        returns X on such a read (6.1, 6.3).                stalls
    S4    serious   Two offset 50 um bump grids put VDD and VSS bumps   One 50 um bump array with VDD and VSS alternating   power grid script and the bump sources;
                    35 um apart, so the IR sources assume twice the     in a checkerboard; straps and IR sources derived    IR with the first layout
                    bumps that a 50 um pitch gives.                     from it (8.2).
-   ====  ========  ==================================================  ==================================================  ==========================================
+   ====  ========  ==================================================  ==================================================  ============================================

@@ -16,44 +16,44 @@ when ``tkeep[i]`` is set.
 
 .. table:: Ports
 
-   =====================  =====  =========  ==============  =====================================
-   Port                   Dir    Clock      Edge            Function
-   =====================  =====  =========  ==============  =====================================
-   ``clk``                in                west            core clock, 888.9 ps
-   ``rst_n``              in     async      west            core reset, active low
-   ``s_axis_tdata[127:0]``  in   ``clk``    notch           ingress data
-   ``s_axis_tkeep[15:0]``   in   ``clk``    notch           ingress byte enables
-   ``s_axis_tuser[8:0]``    in   ``clk``    notch           flow index, on the first beat
-   ``s_axis_tlast``       in     ``clk``    notch           last beat of a frame
-   ``s_axis_tvalid``      in     ``clk``    notch           beat valid
-   ``s_axis_tready``      out    ``clk``    notch           beat accepted
-   ``m_axis_tdata[127:0]``  out  ``clk``    south           egress data
-   ``m_axis_tkeep[15:0]``   out  ``clk``    south           egress byte enables
-   ``m_axis_tuser[8:0]``    out  ``clk``    south           flow index, on every beat
-   ``m_axis_tlast``       out    ``clk``    south           last beat of a frame
-   ``m_axis_tvalid``      out    ``clk``    south           beat valid
-   ``m_axis_tready``      in     ``clk``    south           beat accepted
-   ``hclk``               in                west            fabric clock, 2.0 ns
-   ``hresetn``            in     ``hclk``   west            AHB reset, active low, synchronous
-   ``s_ahb_hsel``         in     ``hclk``   west            slave select
-   ``s_ahb_haddr[11:0]``  in     ``hclk``   west            byte address
-   ``s_ahb_htrans[1:0]``  in     ``hclk``   west            transfer type
-   ``s_ahb_hwrite``       in     ``hclk``   west            write
-   ``s_ahb_hsize[2:0]``   in     ``hclk``   west            transfer size
-   ``s_ahb_hwdata[31:0]`` in     ``hclk``   west            write data
-   ``s_ahb_hready``       in     ``hclk``   west            bus ready
-   ``s_ahb_hreadyout``    out    ``hclk``   west            slave ready
-   ``s_ahb_hresp``        out    ``hclk``   west            error response
-   ``s_ahb_hrdata[31:0]`` out    ``hclk``   west            read data
-   ``scan_clk``           in                west            shift clock, 5.0 ns
-   ``test_mode``          in     static     west            scan test mode
-   ``scan_en``            in     static     west            shift enable
-   ``scan_in[15:0]``      in     ``scan_clk`` west          chain inputs
-   ``scan_out[15:0]``     out    ``scan_clk`` west          chain outputs
-   ``mbist_en``           in     static     west            run memory BIST
-   ``mbist_done``         out    ``clk``    west            BIST finished
-   ``mbist_fail``         out    ``clk``    west            BIST found a fault
-   =====================  =====  =========  ==============  =====================================
+   =======================  =====  ===========  ==============  =====================================
+   Port                     Dir    Clock        Edge            Function
+   =======================  =====  ===========  ==============  =====================================
+   ``clk``                  in                  west            core clock, 888.9 ps
+   ``rst_n``                in     async        west            core reset, active low
+   ``s_axis_tdata[127:0]``    in   ``clk``      notch           ingress data
+   ``s_axis_tkeep[15:0]``     in   ``clk``      notch           ingress byte enables
+   ``s_axis_tuser[8:0]``      in   ``clk``      notch           flow index, on the first beat
+   ``s_axis_tlast``         in     ``clk``      notch           last beat of a frame
+   ``s_axis_tvalid``        in     ``clk``      notch           beat valid
+   ``s_axis_tready``        out    ``clk``      notch           beat accepted
+   ``m_axis_tdata[127:0]``    out  ``clk``      south           egress data
+   ``m_axis_tkeep[15:0]``     out  ``clk``      south           egress byte enables
+   ``m_axis_tuser[8:0]``      out  ``clk``      south           flow index, on every beat
+   ``m_axis_tlast``         out    ``clk``      south           last beat of a frame
+   ``m_axis_tvalid``        out    ``clk``      south           beat valid
+   ``m_axis_tready``        in     ``clk``      south           beat accepted
+   ``hclk``                 in                  west            fabric clock, 2.0 ns
+   ``hresetn``              in     ``hclk``     west            AHB reset, active low, synchronous
+   ``s_ahb_hsel``           in     ``hclk``     west            slave select
+   ``s_ahb_haddr[11:0]``    in     ``hclk``     west            byte address
+   ``s_ahb_htrans[1:0]``    in     ``hclk``     west            transfer type
+   ``s_ahb_hwrite``         in     ``hclk``     west            write
+   ``s_ahb_hsize[2:0]``     in     ``hclk``     west            transfer size
+   ``s_ahb_hwdata[31:0]``   in     ``hclk``     west            write data
+   ``s_ahb_hready``         in     ``hclk``     west            bus ready
+   ``s_ahb_hreadyout``      out    ``hclk``     west            slave ready
+   ``s_ahb_hresp``          out    ``hclk``     west            error response
+   ``s_ahb_hrdata[31:0]``   out    ``hclk``     west            read data
+   ``scan_clk``             in                  west            shift clock, 5.0 ns
+   ``test_mode``            in     static       west            scan test mode
+   ``scan_en``              in     static       west            shift enable
+   ``scan_in[15:0]``        in     ``scan_clk``  west            chain inputs
+   ``scan_out[15:0]``       out    ``scan_clk``  west            chain outputs
+   ``mbist_en``             in     static       west            run memory BIST
+   ``mbist_done``           out    ``clk``      west            BIST finished
+   ``mbist_fail``           out    ``clk``      west            BIST found a fault
+   =======================  =====  ===========  ==============  =====================================
 
 The external budgets are given in the following table. A scan port's budget
 counts from its own shift group's clock arrival.

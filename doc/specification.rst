@@ -17,9 +17,9 @@ stored whole, so the L4 checksum can be corrected for the masked bytes before
 the header leaves. Control and status are on an AHB-Lite slave clocked by the
 fabric clock ``hclk``.
 
-The size is set by the parameter ``TRACKER_SLOTS`` (36 to 48). It was chosen
-at the first synthesis to bring the block nearest 48,000 cells; the setting
-and the count are recorded in section 10.
+The requirements plan about 48,000 cells, with the parameter
+``TRACKER_SLOTS`` (36 to 48) as the means of sizing. It is set to 36, the
+setting nearest 48,000; the count is given in section 10.
 
 2. Function
 ===========
@@ -150,14 +150,14 @@ Four timing modes are signed off.
 
 .. table:: Modes
 
-   ===========  ============================================  ===================
-   Mode         Case analysis                                 Clocks
-   ===========  ============================================  ===================
-   ``func``     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0  ``clk``, ``hclk``
-   ``shift``    ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0  ``scan_clk``
-   ``capture``  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0  ``clk``, ``hclk``
-   ``mbist``    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1  ``clk``, ``hclk``
-   ===========  ============================================  ===================
+   ===========  ==============================================  ===================
+   Mode         Case analysis                                   Clocks
+   ===========  ==============================================  ===================
+   ``func``     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0    ``clk``, ``hclk``
+   ``shift``    ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0    ``scan_clk``
+   ``capture``  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0    ``clk``, ``hclk``
+   ``mbist``    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1    ``clk``, ``hclk``
+   ===========  ==============================================  ===================
 
 Whenever ``test_mode`` is high the macros are idle: ``ce_in``, ``we_in``,
 ``wen_in`` and ``ren_in`` are held low and their clock gates are closed.
@@ -194,9 +194,9 @@ on that side, and the next access starts cleanly.
 
 .. table:: Minimum reset lengths
 
-   ===========  =============  ===========================================================
+   ===========  =============  ============================================================
    Reset        Minimum low    Reason
-   ===========  =============  ===========================================================
+   ===========  =============  ============================================================
    ``rst_n``    4 ``clk``      two synchronizer stages, one cycle of synchronous reset,
                 cycles         and one for the reset register tree, so that the core reset
                                lasts 6 cycles and a handshake read cannot be taken twice
@@ -204,7 +204,7 @@ on that side, and the next access starts cleanly.
                                on its own
    ``hresetn``  2 ``hclk``     one cycle to reset the AHB side, one for the request line to
                 cycles         reach the core side's synchronizer input
-   ===========  =============  ===========================================================
+   ===========  =============  ============================================================
 
 4.4 Tester timing
 -----------------
@@ -245,8 +245,9 @@ the register of each stage at the edge given in the following table.
    7      ``mask_window``       overwrite bits set; masked byte sums; final beats queued
    8      ``checksum_unit``     one's-complement delta accumulated
    9      ``checksum_unit``     new checksum; header mask word queued with the frame end
-   10     ``mask_store``        last mask word written; frame released
-   11-14  ``egress_stage``      buffer and mask read, overwrite, checksum substitution, output
+   10     ``mask_store``        header mask word written with the new checksum
+   11     ``mask_store``        frame released to the egress
+   12-14  ``egress_stage``      buffer and mask read, overwrite, checksum substitution, output
    =====  ====================  ===============================================================
 
 The beat is written to the packet buffer from edge 1. The first beat of a
@@ -344,14 +345,14 @@ with a memory BIST collar.
 
 .. table:: Macros
 
-   =============  ======================  =====  ===================================================
-   Use            Macro                   Count  Organisation
-   =============  ======================  =====  ===================================================
-   packet buffer  ``fakeram_256x128``     6      3 banks of 2 macros; a 256-bit word is two beats;
-                                                 1,536 beats (24 KB)
-   overwrite bits ``fakeregfile_128x64``  3      one bit a byte; mask macro j beside bank j
-   flow state     ``fakeram_256x128``     2      512 flows of 128 bits, macro chosen by flow bit 0
-   =============  ======================  =====  ===================================================
+   ==============  ======================  =====  ===================================================
+   Use             Macro                   Count  Organisation
+   ==============  ======================  =====  ===================================================
+   packet buffer   ``fakeram_256x128``     6      3 banks of 2 macros; a 256-bit word is two beats;
+                                                  1,536 beats (24 KB)
+   overwrite bits  ``fakeregfile_128x64``  3      one bit a byte; mask macro j beside bank j
+   flow state      ``fakeram_256x128``     2      512 flows of 128 bits, macro chosen by flow bit 0
+   ==============  ======================  =====  ===================================================
 
 A beat address ``a`` (0 to 1,535) selects bank ``a[10:9]``, word ``a[8:1]``
 and macro ``a[0]`` of the buffer, and word ``a[8:2]`` and bits
@@ -374,15 +375,15 @@ and beat 1 (bytes 16 to 31) is always header.
 
 .. table:: Descriptor fields
 
-   ===============  ==========================================  ============================
-   Field            Place                                       Written
-   ===============  ==========================================  ============================
-   flow index       mask bits 0 to 8 of beat 0                  when beat 0 is final
-   checksum word    mask bits 9 to 14 of beat 0 (byte offset/2) when beat 0 is final
-   new checksum     mask bits 0 to 15 of beat 1 (0: no rewrite) at the frame's end (edge 10)
-   length           length queue: beats (10 bits), bytes in the  at the last beat (edge 0)
+   ===============  ===========================================  ============================
+   Field            Place                                        Written
+   ===============  ===========================================  ============================
+   flow index       mask bits 0 to 8 of beat 0                   when beat 0 is final
+   checksum word    mask bits 9 to 14 of beat 0 (byte offset/2)  when beat 0 is final
+   new checksum     mask bits 0 to 15 of beat 1 (0: no rewrite)  at the frame's end (edge 10)
+   length           length queue: beats (10 bits), bytes in the   at the last beat (edge 0)
                     last beat (5 bits)
-   ===============  ==========================================  ============================
+   ===============  ===========================================  ============================
 
 The length queue has 160 entries, enough for a 9,216-byte frame followed by
 60-byte frames at one beat per cycle: the long frame leaves about 590 cycles
@@ -494,5 +495,10 @@ more, against one a cycle on each of two macros.
 10. Size
 ========
 
-The cell count at the first synthesis and the chosen ``TRACKER_SLOTS`` are
-recorded in ``runs/``.
+The first synthesis of the full RTL gave 63,286 cells, and the present RTL
+gives 59,862 (7,100 um2 of standard cells and 12,079 um2 of macros) with
+``TRACKER_SLOTS`` at 36. A slot is a register and a compare, about 8 flops,
+so the count moves by under 1,000 cells across 36 to 48 slots and no
+setting reaches 48,000. The largest parts are the 160-entry length queue
+(about 10,000 cells), the mask window and the mask store. The figures are
+recorded in ``runs/synth_first.rst``.

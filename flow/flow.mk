@@ -9,6 +9,9 @@ FLOW_RTL   ?= rtl
 # A fixed die side in um once the outline is frozen; empty sizes it from the netlist
 FLOW_DIE_SIDE ?=
 
+# IR sources for sign-off, written from the same bump array as the grid
+FLOW_BUMPS_TOML ?= signoff/bumps.toml
+
 FLOW_ORFS    = $(abspath $(FLOW_BUILD))/orfs
 FLOW_STAGE   = flow/stage.sh
 FLOW_SDC     = constraints/pan_mask_flow.sdc
@@ -54,7 +57,7 @@ taps: pins
 
 bumps: floorplan
 	python3 scripts/bumps.py --side $$(cat $(FLOW_BUILD)/2_floorplan.side) \
-	  --tcl $(FLOW_BUILD)/bumps.tcl --toml signoff/bumps.toml
+	  --tcl $(FLOW_BUILD)/bumps.tcl --toml $(FLOW_BUMPS_TOML)
 
 pdn: taps bumps
 	$(call flow_stage,6_pdn,$(FLOW_BUILD)/5_taps.odb,pdn,$(FLOW_BUILD)/bumps.tcl)

@@ -6,12 +6,18 @@ source flow/open.tcl
 
 # The kit's scan flops have extra pins, so odb can't swap the master in place.
 # Each flop is rebuilt as SDFH with its nets, and keeps its name. SE goes to
-# scan_en. SI loops back to the flop's own QN until the chains are stitched,
-# which adds no cells and leaves every shift hold check in place.
+# the shift select (test_mode & scan_en) that also drives the clock muxes, so
+# that scan_en alone changes nothing while test_mode is low. SI loops back to
+# the flop's own QN until the chains are stitched, which adds no cells and
+# leaves every shift hold check in place.
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set select_mux [$block findInst u_clock_control.u_mux_group0.u_and_or]
+if {$select_mux eq "NULL"} {
+  fail "no group 0 clock mux to take the shift select from"
+}
+set scan_enable [[$select_mux findITerm B2] getNet]
 if {$scan_enable eq "NULL"} {
-  fail "scan_en has no net"
+  fail "the shift select has no net"
 }
 
 set swapped 0

@@ -30,25 +30,22 @@ constraints (ideal clocks, placement parasitics, slow corner, 5% derates,
    ========  =============  ============  ==================  ========================================
    Mode      Setup WNS      Hold WNS      check_setup         Worst setup endpoint
    ========  =============  ============  ==================  ========================================
-   flow      +0.42 ps       +40.5 ps      clean               scan_en and m_axis_tready branches
-   func      +0.42 ps       +24.4 ps      clean               m_axis_tready to egress out_entry
+   flow      +0.42 ps       +40.5 ps      clean               s_axis_tkeep[2] to ingress in_count
+   func      +0.42 ps       +24.4 ps      clean               s_axis_tkeep[2] to ingress in_count
    capture   +0.42 ps       +24.4 ps      clean               as func
    mbist     +0.42 ps       +24.4 ps      clean               as func
    shift     +125.2 ps      +40.5 ps      clean               rst_n to m_axis_tvalid (reset bound)
    ========  =============  ============  ==================  ========================================
 
 The early sign-off run on this database (``signoff run signoff/pan_mask.toml
---early build/flow/9_detail_place.odb``) passed lock, placement (taps),
-constrained and exceptions, and failed sdc only because no
-``[[timing.port]]`` entry gives a budget to ``hresetn`` and ``mbist_*``, or to
-any port in shift. With three entries added to a scratch copy of the
-configuration (``hresetn`` with input_ns [0.0, 1.0] and ``mbist_*`` with
-output_ns [0.0, 0.4444] in func, capture and mbist, and every port in shift
-with input_ns [2.5, 2.5] and output_ns [0.0, 0.5]), sdc passed 44 of 44 and
-the run ended SIGNOFF PARTIAL, its best verdict. The exceptions check still notes the
-shift-mode hold cut into D pins as in need of a proof; the shift constraints
-stop unless every scan flop's SE is held at 1 there, which is that proof's
-premise.
+--early build/flow/9_detail_place.odb``) first failed sdc only, because no
+``[[timing.port]]`` entry gave a budget to ``hresetn`` and ``mbist_*``, or to
+any port in shift. With those entries in the configuration it passed lock,
+placement (taps), constrained, exceptions and sdc (44 of 44), and ended
+SIGNOFF PARTIAL, its best verdict, in 2 min 24 s. The exceptions check still
+notes the shift-mode hold cut into D pins as in need of a proof. The shift
+constraints stop unless every scan flop's SE is held at 1 in that mode, which
+is the premise of that proof.
 
 .. table:: Round 3 against round 4
 
@@ -73,7 +70,11 @@ south-west of the notch corner, and the pins on the notch, south and west
 edges. ``check_floorplan.py`` passed all nine checks, and failed, as it must,
 on a copy with ``s_axis_tdata[0]`` moved to the west edge.
 
-The setup margin of 0.42 ps rests on ideal clocks and estimated wires, so the
-clock tree and extraction will move it both ways. Not checked here: the
-clock tree, extracted parasitics, the fast corner, IR drop on the bump
-sources, and the scan chains, which are not stitched.
+The paths with least slack start at ports: ``s_axis_tkeep`` (355 ps budget)
+into the byte count ``in_count`` (+0.42 ps), and ``m_axis_tready`` (445 ps
+budget) and the mask read data into the egress output entry (+1.3 ps), beside
+``scan_en`` in the flow constraints (+1.6 ps). The margin rests on ideal
+clocks and estimated wires, so the clock tree and extraction will move it
+both ways. Not checked here: the clock tree, extracted parasitics, the fast
+corner, IR drop on the bump sources, and the scan chains, which are not
+stitched.
