@@ -9,7 +9,7 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/place_round3.png" width="320" alt="Placed layout">
+<img src="runs/place_round5.png" width="320" alt="Placed layout">
 
 The picture is the placed layout (standard cells blue, macros orange, pins
 red) on the L-shaped floorplan; the port's MAC and PCS fill the north-east
@@ -18,27 +18,32 @@ notch.
 ## Status
 
 The design is **not signed off**. The RTL is complete and passes its
-testbench; the layout has been taken through detailed placement. Clock
-trees, routing, GDS and the full sign-off run are open.
+testbench; the layout has been taken through detailed placement on the
+L-shaped floorplan. Scan stitching, clock trees, routing, GDS and the full
+sign-off run are open.
 
 The following table gives each target against its measured figure and the
-run that gave it. Figures come from commit `HEAD` of this README's
-last change unless the run says otherwise.
+run that gave it. The bench and mutant figures come from CI on commit
+`d01fe1a`; the layout figures from placement round 5 (`runs/place_round5.rst`)
+on the RTL and flow of that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 1,000 beats per kcycle | 1,000 | `signoff run --only bench`, `+test=workload` |
-| Latency, last beat in to first beat out | 16 cycles | 15 | `signoff run --only bench`, `+test=workload` |
-| Bench runs on the RTL | 12 of 12 | 12 of 12 | `signoff run --only lock,design,bench` |
-| Cells at first synthesis | about 48,000 | see `runs/` | ORFS synthesis, `runs/runs.csv` |
-| Placed WNS at SS (5% OCV, 27 ps uncertainty) | -45 ps or better | see `runs/` | `make place-report` |
-| Core clock at SS, routed | 888.9 ps | open | not routed yet |
-| Hold at FF, all modes | 0 ps | open | not routed yet |
-| Static IR per rail | 3% at 1.25 x peak | open | not routed yet |
+| Sustained throughput | at least 1,000 beats per kcycle | 1,000 | bench `+test=workload` |
+| Latency, last beat in to first beat out | at most 16 cycles | 15 | bench `+test=workload` |
+| Bench runs on the RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), 17 of 20 | `signoff run --only mutants`, `runs/mutants.rst` |
+| Cells | about 48,000 (estimate) | 59,862 at synthesis | `runs/synth_first.rst` |
+| `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | `runs/synth_first.rst` |
+| Placed WNS at SS, 5% OCV, 27 ps uncertainty | -45 ps or better | +0.76 ps | placement round 5 |
+| Utilisation of the L area | 53% within a point, final layout | 50.5% at placement | `make check-floorplan` |
+| SLVT share of cells | at most 35% | 8.7% at placement | placement round 4 |
+| Constraints, taps (`signoff run --early`) | pass | pass (44 of 44 sdc items) | CI |
+| Core clock at SS, routed, every mode | 888.9 ps | open | not routed yet |
+| Hold at FF, every mode | no violation | open | not routed yet |
+| Static IR per rail | 3% at 1.25 times each mode's peak | open | not routed yet |
 | Shift skew within each group | 80 ps | open | no clock tree yet |
 | Hold buffers | under 8% of cell area | open | no hold repair yet |
-| SLVT share of cells | at most 35% | see `runs/` | placed database |
-| Utilisation of the L area | 53%, final layout | see `runs/` | `make check-floorplan` |
 
 ## Using the repository
 
@@ -80,4 +85,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. Besides the layout
+targets above, they are the mutant bar (four of the seven survivors change
+no output, but the command's proof of that does not finish on this design),
+the cell estimate, and the locked cell figure of 96,000, which is twice the
+requirements' planned 48,000.
