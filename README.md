@@ -23,9 +23,11 @@ L-shaped floorplan. Scan stitching, clock trees, routing, GDS and the full
 sign-off run are open.
 
 The following table gives each target against its measured figure and the
-run that gave it. The bench and mutant figures come from CI on commit
-`d01fe1a`; the layout figures from placement round 5 (`runs/place_round5.rst`)
-on the RTL and flow of that commit.
+run that gave it. The bench, mutant and early sign-off figures come from a
+CI run (`.ci/run` on a clean checkout with an empty HOME, 14 min 48 s) of
+commit `d4f23ea`; the layout figures from placement round 5
+(`runs/place_round5.rst`) on commit `d717e0c`, whose RTL is that of
+`d4f23ea`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
