@@ -5,7 +5,7 @@
 SIGNOFF_CORES ?= 8
 CONFIG        := signoff/pan_mask.toml
 
-.PHONY: ci function bench mutants model cases xcheck early results clean
+.PHONY: ci function bench mutants model cases xcheck xcheck-fault early results clean
 
 include flow/flow.mk
 
@@ -13,7 +13,7 @@ include flow/flow.mk
 # Continuous integration: the README's test command
 # ---------------------------------------------------------------------------
 
-ci: model function place early check-floorplan-fault xcheck
+ci: model function place early check-floorplan-fault xcheck xcheck-fault
 
 # ---------------------------------------------------------------------------
 # Function
@@ -36,6 +36,19 @@ mutants:
 
 xcheck:
 	XCHECK_WORK=build/xcheck scripts/xcheck.sh
+
+# The four-state run must fail on a copy of the RTL whose TLAST is not
+# qualified by the output valid
+xcheck-fault:
+	rm -rf build/xcheck-fault && mkdir -p build/xcheck-fault/rtl
+	cp rtl/*.sv build/xcheck-fault/rtl/
+	sed -i 's/assign m_axis_tlast  = out_valid & out_entry\[0\]\[0\];/assign m_axis_tlast  = out_entry[0][0];/' \
+	  build/xcheck-fault/rtl/egress_stage.sv
+	! cmp -s rtl/egress_stage.sv build/xcheck-fault/rtl/egress_stage.sv
+	! XCHECK_RTL=build/xcheck-fault/rtl XCHECK_WORK=build/xcheck-fault/work scripts/xcheck.sh \
+	  > build/xcheck-fault/xcheck.log 2>&1
+	grep -q "unknown m_axis_tlast" build/xcheck-fault/xcheck.log
+	@echo "xcheck.sh rejects the unqualified TLAST"
 
 # ---------------------------------------------------------------------------
 # Constraints and taps on the placed database

@@ -1,0 +1,244 @@
+# ===========================================================================
+# stitch.tcl : port buffers and sixteen scan chains by location
+# ===========================================================================
+
+source flow/open.tcl
+flow_dont_use
+
+set chains_per_group 4
+set port_buffer [get_lib_cells BUFx2_ASAP7_75t_L]
+set db [ord::get_db]
+
+# Port buffers
+# Sign-off wants a buffer at every switching port. Outputs that synthesis
+# already drives from a buffer keep theirs, so only the rest get one here.
+set unbuffered_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  set name [get_full_name $port]
+  if {$name in {clk hclk scan_clk}} continue
+  lappend unbuffered_inputs $port
+}
+set unbuffered_outputs {}
+foreach port [get_ports -filter "direction == output" *] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
+  }
+  if {[llength $drivers] == 1 && [string match BUF* [lindex $drivers 0]] && [llength [$net getITerms]] == 1} continue
+  lappend unbuffered_outputs $port
+}
+puts "FLOW: buffering [llength $unbuffered_inputs] inputs and [llength $unbuffered_outputs] outputs"
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Shift groups
+# A group is every scan flop below one clock mux, through clock buffers and
+# clock gates. The AHB flops shift with group 0.
+proc clock_sinks {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set group_muxes {
+  0 {u_clock_control.u_mux_group0.u_and_or u_clock_control.u_mux_ahb.u_and_or}
+  1 {u_clock_control.u_mux_group1.u_and_or}
+  2 {u_clock_control.u_mux_group2.u_and_or}
+  3 {u_clock_control.u_mux_group3.u_and_or}
+}
+set grouped 0
+dict for {group muxes} $group_muxes {
+  set flops {}
+  foreach mux $muxes {
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} { fail "no clock mux $mux" }
+    lappend flops {*}[clock_sinks [[$inst findITerm Y] getNet]]
+  }
+  dict set group_flops $group $flops
+  incr grouped [llength $flops]
+  puts "FLOW: group $group has [llength $flops] scan flops"
+}
+set all_scan [llength [get_cells -filter {ref_name =~ SDFH*} *]]
+if {$grouped != $all_scan} {
+  fail "$grouped scan flops found below the group muxes, $all_scan in the design"
+}
+
+# Location order
+# Each group is walked as a serpentine over strips about two flop spacings
+# high, and the walk is cut into four chains of equal length.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine {flops} {
+  set x_min 1e12; set x_max -1e12; set y_min 1e12; set y_max -1e12
+  set points {}
+  foreach inst $flops {
+    lassign [center $inst] x y
+    set x_min [expr {min($x_min, $x)}]; set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]; set y_max [expr {max($y_max, $y)}]
+    lappend points [list $inst $x $y]
+  }
+  set area [expr {max(1.0, ($x_max - $x_min) * ($y_max - $y_min))}]
+  set strip [expr {max(1.0, 2.0 * sqrt($area / [llength $flops]))}]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr {int(($y - $y_min) / $strip)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set order {}
+  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  # lsort is stable, so sort by position along the strip first
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+# First stages of synchronizers may not end a chain
+proc first_stage {inst} {
+  return [regexp {first_stage|sync.*stage\\?\[0\\?\]} [$inst getName]]
+}
+
+proc move_off_ends {chain} {
+  set length [llength $chain]
+  for {set index 0} {$index < $length && [first_stage [lindex $chain 0]]} {incr index} {
+    set chain [concat [lrange $chain 1 end] [lindex $chain 0]]
+    set chain [linsert [lrange $chain 0 end-1] 1 [lindex $chain end]]
+  }
+  for {set index 0} {$index < $length && [first_stage [lindex $chain end]]} {incr index} {
+    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  }
+  if {[first_stage [lindex $chain 0]] || [first_stage [lindex $chain end]]} {
+    fail "chain ends on a synchronizer's first stage"
+  }
+  return $chain
+}
+
+proc port_center {name} {
+  set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  set box [$bpin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set chains {}
+dict for {group flops} $group_flops {
+  set order [serpentine $flops]
+  set count [llength $order]
+  set start 0
+  for {set part 0} {$part < $chains_per_group} {incr part} {
+    set chain_index [expr {$chains_per_group * $group + $part}]
+    set length [expr {$count / $chains_per_group + ($part < $count % $chains_per_group)}]
+    set chain [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # Turn the chain so that its ends lie nearer their own ports
+    set in_point  [port_center "scan_in\[$chain_index\]"]
+    set out_point [port_center "scan_out\[$chain_index\]"]
+    set forward  [expr {[distance $in_point [center [lindex $chain 0]]] + [distance $out_point [center [lindex $chain end]]]}]
+    set backward [expr {[distance $in_point [center [lindex $chain end]]] + [distance $out_point [center [lindex $chain 0]]]}]
+    if {$backward < $forward} { set chain [lreverse $chain] }
+
+    dict set chains $chain_index [move_off_ends $chain]
+  }
+}
+
+# Stitching
+# scan_in reaches the first SI through its port buffer. The last QN
+# replaces the tie at the scan_out buffer's input, and the tie cell stays for
+# the clock gates' test enables.
+set chain_file [open $::env(FLOW_BUILD)/10_stitch.chains w]
+puts $chain_file "# chain group position instance"
+puts $chain_file "# SDFH has only QN: every flop inverts, so scan_out gives each loaded bit inverted once per flop passed"
+dict for {chain_index chain} $chains {
+  set group [expr {$chain_index / $chains_per_group}]
+  set in_net [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+  set previous_net $in_net
+  set position 0
+  foreach inst $chain {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    puts $chain_file "$chain_index $group $position [$inst getName]"
+    incr position
+  }
+
+  set out_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { set out_buffer [$iterm getInst] }
+  }
+  if {$out_buffer eq ""} { fail "scan_out\[$chain_index\] has no driver" }
+  set buffer_input [$out_buffer findITerm A]
+  set tie_net [$buffer_input getNet]
+  set tie_driver ""
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} { set tie_driver [[[$iterm getInst] getMaster] getName] }
+  }
+  if {![string match TIELO* $tie_driver]} {
+    fail "scan_out\[$chain_index\] buffer input is driven by $tie_driver, not a tie"
+  }
+  $buffer_input disconnect
+  $buffer_input connect $previous_net
+
+  puts "FLOW: chain $chain_index group $group length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
+}
+close $chain_file
+
+# Shift groups by chain length
+dict for {group flops} $group_flops {
+  set lengths {}
+  for {set part 0} {$part < $chains_per_group} {incr part} {
+    lappend lengths [llength [dict get $chains [expr {$chains_per_group * $group + $part}]]]
+  }
+  puts "FLOW: group $group flops [llength $flops] chain lengths $lengths"
+}
+
+# Legal rows for the port buffers
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Constraints still complete with the chains in place
+set problems [setup_problems]
+if {$problems} {
+  fail "check_setup found $problems problems"
+}
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+
+write_stage

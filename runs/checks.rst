@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. checks.rst : the project's own checks seen to fail on bad input
+.. ===========================================================================
+
+==============================
+Own checks against bad input
+==============================
+
+Each check that the project writes was run once on an input that must fail
+it. The following table gives the input, what the check printed, and whether
+the demonstration is repeated in CI.
+
+.. table:: Demonstrations
+
+   ==========================  ===============================================  ================================  ==============================
+   Check                       Bad input                                        Seen                              In CI
+   ==========================  ===============================================  ================================  ==============================
+   ``check_floorplan.py``      placed database with ``s_axis_tdata[0]`` moved   rejects the pin, exit 1           ``make check-floorplan-fault``
+                               to the west edge
+   ``xcheck.sh``               RTL copy with ``m_axis_tlast`` not qualified by  ``unknown m_axis_tlast``, exit 1   ``make xcheck-fault``
+                               the output valid (the fault it first found)
+   ``xcheck.sh``               RTL copy with the reset of ``ahb_registers``     ``unknown s_ahb_hrdata at         no
+                               removed; missing RTL folder; unset               21.3 ns``, exit 1; exit 1
+                               ``FLOW_HOME``
+   flow, global placement      a register with no constraint on its input       the stage failed                  no
+   flow, SDC                   a ``get_ports`` name that matches nothing        the session stopped               no
+   flow, macro placement       a 196 um die, so that a macro reaches the notch  the stage failed                  no
+   ==========================  ===============================================  ================================  ==============================
+
+Not demonstrated: the flow's failure on an unconnected supply pin. The
+flow runs ``check_power_grid`` on each net and stops on its error, but no
+database with an open supply pin was tried.
+
+The shift mode's cut of hold into scan-flop D pins is a false path inside
+one clock. Its premise is checked each time the SDC is read: the file stops
+unless the mode's case analysis holds the SE pin of every scan flop at 1,
+which deselects D, so the cut paths cannot reach a flop's output.
