@@ -27,9 +27,10 @@ the demonstration is repeated in CI.
    flow, macro placement       a 196 um die, so that a macro reaches the notch  the stage failed                  no
    ==========================  ===============================================  ================================  ==============================
 
-Not demonstrated: the flow's failure on an unconnected supply pin. The
-flow runs ``check_power_grid`` on each net and stops on its error, but no
-database with an open supply pin was tried.
+Not demonstrated: the flow's failure on an unconnected supply pin. The grid
+stage runs ``check_power_grid`` on each supply net, and every stage that adds
+cells counts supply pins on no net and stops on any, but no database with an
+open supply pin was tried.
 
 The shift mode's cut of hold into scan-flop D pins is a false path inside
 one clock. Its premise is checked each time the SDC is read: the file stops
