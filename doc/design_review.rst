@@ -13,7 +13,7 @@ The plan was reviewed before any design work by working concrete cases
 through it: ordinary traffic, limits, errors and mode changes, and the
 budgets. Each finding is listed in the following table with its severity,
 the fix now in the specification and the test or run that covers it.
-Bench runs are named by their plusargs (``tb/README.rst`` lists them). Rows
+Bench runs are named by their plusargs, as the bench's list of runs gives them. Rows
 marked *first layout* are covered by runs that need the routed design.
 
 .. table:: Findings of the first review

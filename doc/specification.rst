@@ -123,7 +123,7 @@ the last beat entered.
 ======================
 
 Ports, their timing and the register map are given in the interface
-specification (``doc/interface.rst``).
+specification.
 
 4. Clocks, resets and modes
 ===========================
@@ -501,4 +501,4 @@ gives 59,862 (7,100 um2 of standard cells and 12,079 um2 of macros) with
 so the count moves by under 1,000 cells across 36 to 48 slots and no
 setting reaches 48,000. The largest parts are the 160-entry length queue
 (about 10,000 cells), the mask window and the mask store. The figures are
-recorded in ``runs/synth_first.rst``.
+recorded in the run record of the first synthesis.

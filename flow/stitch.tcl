@@ -6,32 +6,6 @@ source flow/open.tcl
 flow_dont_use
 
 set chains_per_group 4
-set port_buffer [get_lib_cells BUFx2_ASAP7_75t_L]
-set db [ord::get_db]
-
-# Port buffers
-# Sign-off wants a buffer at every switching port. Outputs that synthesis
-# already drives from a buffer keep theirs, so only the rest get one here.
-set unbuffered_inputs {}
-foreach port [get_ports -filter "direction == input" *] {
-  set name [get_full_name $port]
-  if {$name in {clk hclk scan_clk}} continue
-  lappend unbuffered_inputs $port
-}
-set unbuffered_outputs {}
-foreach port [get_ports -filter "direction == output" *] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set net [$bterm getNet]
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
-  }
-  if {[llength $drivers] == 1 && [string match BUF* [lindex $drivers 0]] && [llength [$net getITerms]] == 1} continue
-  lappend unbuffered_outputs $port
-}
-puts "FLOW: buffering [llength $unbuffered_inputs] inputs and [llength $unbuffered_outputs] outputs"
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
-buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Shift groups
 # A group is every scan flop below one clock mux, through clock buffers and
@@ -109,11 +83,7 @@ proc serpentine {flops} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  set order {}
-  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
-    lappend order [lindex $item 2]
-  }
-  # lsort is stable, so sort by position along the strip first
+  # lsort is stable: position along the strip first, then the strip
   set order {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend order [lindex $item 2]
@@ -127,13 +97,11 @@ proc first_stage {inst} {
 }
 
 proc move_off_ends {chain} {
-  set length [llength $chain]
-  for {set index 0} {$index < $length && [first_stage [lindex $chain 0]]} {incr index} {
-    set chain [concat [lrange $chain 1 end] [lindex $chain 0]]
-    set chain [linsert [lrange $chain 0 end-1] 1 [lindex $chain end]]
+  for {set index 1} {$index < [llength $chain] && [first_stage [lindex $chain 0]]} {incr index} {
+    set chain [lreplace [lreplace $chain $index $index [lindex $chain 0]] 0 0 [lindex $chain $index]]
   }
-  for {set index 0} {$index < $length && [first_stage [lindex $chain end]]} {incr index} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  for {set index 1} {$index < [llength $chain] && [first_stage [lindex $chain end]]} {incr index} {
+    set chain [lreplace [lreplace $chain end-$index end-$index [lindex $chain end]] end end [lindex $chain end-$index]]
   }
   if {[first_stage [lindex $chain 0]] || [first_stage [lindex $chain end]]} {
     fail "chain ends on a synchronizer's first stage"
@@ -224,6 +192,34 @@ dict for {group flops} $group_flops {
   }
   puts "FLOW: group $group flops [llength $flops] chain lengths $lengths"
 }
+
+# Port buffers
+# Sign-off wants a buffer at every switching port. Outputs that synthesis
+# drives from a buffer of their own keep it, the rest get one at the pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set output_buffers 0
+foreach port [get_ports -filter "direction == output" *] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+  }
+  if {[string match BUF* $driver] && [llength [$net getITerms]] == 1} continue
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [port_center $name] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr output_buffers
+}
+puts "FLOW: $output_buffers outputs buffered at the pin"
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Legal rows for the port buffers
 detailed_placement

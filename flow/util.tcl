@@ -1,5 +1,5 @@
 # ===========================================================================
-# util.tcl : helpers shared by the layout stages
+# util.tcl : procedures common to the layout stages
 # ===========================================================================
 
 # Queries that match nothing stop the session
