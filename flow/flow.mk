@@ -106,3 +106,46 @@ mode-report: detail_place
 	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/mode_$$mode.log flow/mode_report.tcl || exit 1; \
 	done
 	grep -h "FLOW: .* problems\|worst slack\|tns" $(FLOW_BUILD)/mode_*.log
+
+# ===========================================================================
+# Layout stages after detailed placement: chains, clock trees, routing, GDS
+# ===========================================================================
+
+# These stages read both corners and, from the tree on, time the ports
+# against the built tree. Their thread count is their own, since the command
+# line is part of every stage's stamp.
+FLOW_ROUTE_CORES ?= 6
+FLOW_ROUTE_OPENROAD = openroad -threads $(FLOW_ROUTE_CORES) -exit -no_init
+FLOW_CORNERS = flow/open_corners.tcl flow/util.tcl $(FLOW_SDC) constraints/clocks.sdc \
+               constraints/electrical.sdc constraints/interfaces.sdc
+
+define flow_route_stage
+	$(FLOW_STAGE) $(FLOW_BUILD)/$(1).hash $(FLOW_BUILD)/$(1).odb \
+	  -- $(2) flow/$(3).tcl $(FLOW_CORNERS) $(4) -- \
+	  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(FLOW_BUILD)/$(1).odb FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_TREE_BUILT=$(5) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FLOW_ROUTE_OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(3).tcl
+endef
+
+.PHONY: stitch cts global_route detail_route finish route
+
+stitch: detail_place
+	$(call flow_route_stage,10_stitch,$(FLOW_BUILD)/9_detail_place.odb,stitch,,0)
+
+cts: stitch
+	$(call flow_route_stage,11_cts,$(FLOW_BUILD)/10_stitch.odb,cts,,0)
+
+global_route: cts
+	$(call flow_route_stage,12_global_route,$(FLOW_BUILD)/11_cts.odb,global_route,,1)
+
+detail_route: global_route
+	$(call flow_route_stage,13_detail_route,$(FLOW_BUILD)/12_global_route.odb,detail_route,,1)
+
+# Fill, final database, DEF, netlist and the GDS with the platform's layer map
+finish: detail_route
+	$(call flow_route_stage,14_finish,$(FLOW_BUILD)/13_detail_route.odb,finish,,1)
+	$(FLOW_STAGE) $(FLOW_BUILD)/6_final.gds.hash $(FLOW_BUILD)/6_final.gds \
+	  -- $(FLOW_BUILD)/6_final.def flow/stream.sh -- \
+	  flow/stream.sh $(FLOW_BUILD) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
+
+route: finish

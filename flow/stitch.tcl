@@ -2,7 +2,7 @@
 # stitch.tcl : port buffers and sixteen scan chains by location
 # ===========================================================================
 
-source flow/open.tcl
+source flow/open_corners.tcl
 flow_dont_use
 
 set chains_per_group 4

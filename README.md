@@ -34,6 +34,7 @@ commit `d4f23ea`; the layout figures from placement round 5
 | Sustained throughput | at least 1,000 beats per kcycle | 1,000 | bench `+test=workload` |
 | Latency, last beat in to first beat out | at most 16 cycles | 15 | bench `+test=workload` |
 | Bench runs on the RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
+| Coverage of RTL lines and branches | 90% each | 99.2% and 98.7% | `signoff run --only coverage` on commit `b6b8715` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), 17 of 20 | `signoff run --only mutants`, `runs/mutants.rst` |
 | Cells | about 48,000 (estimate) | 59,862 at synthesis | `runs/synth_first.rst` |
 | `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | `runs/synth_first.rst` |
@@ -55,7 +56,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog 13 and Python 3.11.
 
 The test command is `make ci` (`.ci/run` calls it). It runs the reference
-model's self-test, `signoff run --only lock,design,bench,mutants`, the flow
+model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 from synthesis through detailed placement with the floorplan check,
 `signoff run --early` on the placed database, the demonstration that the
 floorplan check rejects a bad database, and the four-state Icarus run.
