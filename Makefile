@@ -5,7 +5,7 @@
 SIGNOFF_CORES ?= 8
 CONFIG        := signoff/pan_mask.toml
 
-.PHONY: ci function bench mutants model cases xcheck xcheck-fault early results clean
+.PHONY: ci function bench mutants model cases xcheck xcheck-fault early check-chains results clean
 
 include flow/flow.mk
 
@@ -56,6 +56,13 @@ xcheck-fault:
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/9_detail_place.odb --out build/signoff/early
+
+# ---------------------------------------------------------------------------
+# Scan chains on the stitched database
+# ---------------------------------------------------------------------------
+
+check-chains:
+	openroad -python -exit scripts/check_chains.py $(FLOW_BUILD)/10_stitch.odb
 
 # ---------------------------------------------------------------------------
 # Every result from committed files

@@ -1,0 +1,151 @@
+# ===========================================================================
+# cts.tcl : clock trees, timing repair at both corners, legal rows
+# ===========================================================================
+
+source flow/open_corners.tcl
+flow_dont_use
+
+# Clock gates off the tree
+# The tree builder puts the memories' clock gates on a macro tree of their
+# own, clocked well ahead of the flops. Each gate's clock pin is taken off
+# during the build and then hung on the nearest leaf of its group's register
+# tree, so that the gate, and the memory behind it, sees the flops' latency.
+set gate_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { fail "[$inst getName] has no clock net" }
+  lappend gate_clocks [list $inst $net]
+  $iterm disconnect
+}
+puts "FLOW: [llength $gate_clocks] clock gates taken off the tree"
+
+# Trees
+# One tree below each group mux and the AHB mux, on BUFx12 in LVT, with the
+# wires estimated on M5.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Leaf buffers below a clock net: buffers that drive flop clock pins
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL"} { dict set leaves [[$driver getInst] getName] $current }
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        # Dummy loads that balance the tree drive nothing
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      }
+    }
+  }
+  return $leaves
+}
+
+foreach pair $gate_clocks {
+  lassign $pair gate net
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 1e12
+  dict for {name leaf_net} [tree_leaves $net] {
+    lassign [[$block findInst $name] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { set best $net }
+  [$gate findITerm CLK] connect $best
+  puts [format "FLOW: %s clocked from %s, %.1f um away" [$gate getName] [$best getName] [um $best_distance]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Insertion delay of each group
+# Mean arrival of each group's flops, by clock and corner, from the same
+# measurement that places the port budgets
+proc report_group_latency {} {
+  set group_of {}
+  set chains [open $::env(FLOW_BUILD)/10_stitch.chains]
+  foreach line [split [read $chains] "\n"] {
+    if {[string match #* $line] || [llength $line] != 4} continue
+    lassign $line chain group position name
+    dict set group_of $name $group
+  }
+  close $chains
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set name [sta::get_full_name [$pin instance]]
+      if {![dict exists $group_of $name]} continue
+      dict for {corner time} $corners {
+        dict lappend sums "$clock group [dict get $group_of $name] $corner" $time
+      }
+    }
+  }
+  foreach key [lsort [dict keys $sums]] {
+    set times [dict get $sums $key]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "FLOW: latency %-22s %5d flops mean %6.1f ps spread %6.1f ps" $key [llength $times] [expr {$mean * 1e12}] [expr {$spread * 1e12}]]
+  }
+}
+report_group_latency
+
+report_wns
+report_tns
+report_worst_slack -min
+
+# Setup, then hold with a margin, at both corners
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set area_before_hold [rsz::design_area]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 15 -verbose
+set area_after_hold [rsz::design_area]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# Hold buffers against the budget of 8% of cell area
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr hold_count
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "FLOW: %d hold buffers, %.1f um2 of %.1f um2 cell area (%.2f%%)" \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+
+estimate_parasitics -placement
+report_group_latency
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+
+write_stage
