@@ -449,17 +449,27 @@ matched delay. The copies are staggered by 400 ps a group (0, 400, 800 and
 cells ahead of the muxes. The trees below the muxes are balanced to one
 insertion delay in ``func``.
 
-.. table:: Shift groups
+The top level clocks each unit from one group mux, as the following table
+gives, and the packet buffer from group 3.
+
+.. table:: Unit clocks in the RTL
 
    =====  =====================================================================
    Group  Units
    =====  =====================================================================
-   0      AHB registers, crossings, counters, memory BIST, reset control,
-          flow state
-   1      ingress port, header walker, classifier, packet buffer control
+   0      AHB registers, counters, memory BIST, reset control, flow state
+   1      ingress port, header walker, classifier
    2      tracker ring
-   3      match select, mask window, checksum unit, mask store, egress stage
+   3      match select, mask window, checksum unit, mask store, packet buffer,
+          egress stage
    =====  =====================================================================
+
+These groups hold 689, 1,161, 1,359 and 4,996 flops. Chains balanced to
+within one flop, four to a group, need groups equal to within four flops, so
+the shift groups are drawn in the layout as compact regions of equal flop
+count, and each flop takes its clock from its region's mux. In ``func``,
+``capture`` and ``mbist`` every mux selects ``clk``, so the function does not
+depend on the assignment.
 
 The 16 chains are balanced to within one flop, each chain stays inside one
 group, and no chain ends on a synchronizer's first stage. Clock gates are
