@@ -18,6 +18,7 @@ BUFFER_LIFT = 12.0           # buffer row above the south edge
 FLOW_STATE_REACH = 10.0      # flow-state macros this close to the north edge
 UTILISATION_RANGE = (42.0, 52.0)   # at placement; the routed layout must reach 53 +- 1
 TOP_SIGNAL_LAYER = "M7"
+SLVT_LIMIT = 35.0            # percent of standard cells
 UPRIGHT = ("R0", "MY")
 ASYNC_FLOPS = ("DFFASRHQN",)  # no scan twin: the reset synchronizer's flops
 
@@ -244,6 +245,21 @@ def main(path):
     check("scan flops", scan > 0 and not plain and not loose_enable,
           f"{scan} SDFH flops, {len(plain)} plain flops left, {loose_enable} SE pins open"
           + (": " + ", ".join(plain[:3]) if plain else ""))
+
+    # Vt mix: SLVT at most 35% of the standard cells (fill, decap and taps aside)
+    flavours = {"L": 0, "R": 0, "SL": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+            continue
+        found = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+        if found:
+            flavours[found.group(1)] += 1
+    counted = sum(flavours.values())
+    slvt = 100.0 * flavours["SL"] / counted if counted else 100.0
+    check("slvt share", counted > 0 and slvt <= SLVT_LIMIT,
+          f"{slvt:.1f}% of {counted} cells (at most {SLVT_LIMIT:.0f}%); LVT {100.0 * flavours['L'] / max(counted, 1):.1f}%, "
+          f"RVT {100.0 * flavours['R'] / max(counted, 1):.1f}%")
 
     width = max(len(name) for name, _ok, _detail in results)
     for name, ok, detail in results:

@@ -40,7 +40,7 @@ commit `d4f23ea`; the layout figures from placement round 5
 | `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | `runs/synth_first.rst` |
 | Placed WNS at SS, 5% OCV, 27 ps uncertainty | -45 ps or better | +0.76 ps | placement round 5 |
 | Utilisation of the L area | 53% within a point, final layout | 50.5% at placement | `make check-floorplan` |
-| SLVT share of cells | at most 35% | 8.7% at placement | placement round 4 |
+| SLVT share of cells | at most 35% | 8.6% at placement | placement round 5, `make check-floorplan` |
 | Constraints, taps (`signoff run --early`) | pass | pass (44 of 44 sdc items) | CI |
 | Core clock at SS, routed, every mode | 888.9 ps | open | not routed yet |
 | Hold at FF, every mode | no violation | open | not routed yet |
