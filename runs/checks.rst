@@ -12,23 +12,25 @@ the demonstration is repeated in CI.
 
 .. table:: Demonstrations
 
-   ==========================  ===============================================  ==================================  ==============================
-   Check                       Bad input                                        Seen                                In CI
-   ==========================  ===============================================  ==================================  ==============================
-   ``check_floorplan.py``      placed database with ``s_axis_tdata[0]`` moved   rejects the pin, exit 1             ``make check-floorplan-fault``
+   ==========================  ===============================================  ===================================  ==============================
+   Check                       Bad input                                        Seen                                 In CI
+   ==========================  ===============================================  ===================================  ==============================
+   ``check_floorplan.py``      placed database with ``s_axis_tdata[0]`` moved   rejects the pin, exit 1              ``make check-floorplan-fault``
                                to the west edge
-   ``xcheck.sh``               RTL copy with ``m_axis_tlast`` not qualified by  ``unknown m_axis_tlast``, exit 1     ``make xcheck-fault``
+   ``xcheck.sh``               RTL copy with ``m_axis_tlast`` not qualified by  ``unknown m_axis_tlast``, exit 1      ``make xcheck-fault``
                                the output valid (the fault it first found)
-   ``xcheck.sh``               RTL copy with the reset of ``ahb_registers``     ``unknown s_ahb_hrdata at           no
+   ``xcheck.sh``               RTL copy with the reset of ``ahb_registers``     ``unknown s_ahb_hrdata at            no
                                removed; missing RTL folder; unset               21.3 ns``, exit 1; exit 1
                                ``FLOW_HOME``
-   ``check_chains.py``         stitched database with the first SI pins of      chains 0 and 12 no longer reach  n  o
+   ``check_floorplan.py``      placed database with 20,000 RVT cells swapped    ``slvt share`` fails at 41.4%,   no
+                               to SLVT                                          exit 1
+   ``check_chains.py``         stitched database with the first SI pins of      chains 0 and 12 no longer reach  n   o
                                chains 0 and 12 swapped                          their ports; 1,422 flops of
                                                                                 chain 0 in group 3, exit 1
-   flow, global placement      a register with no constraint on its input       the stage failed                    no
-   flow, SDC                   a ``get_ports`` name that matches nothing        the session stopped                 no
-   flow, macro placement       a 196 um die, so that a macro reaches the notch  the stage failed                    no
-   ==========================  ===============================================  ==================================  ==============================
+   flow, global placement      a register with no constraint on its input       the stage failed                     no
+   flow, SDC                   a ``get_ports`` name that matches nothing        the session stopped                  no
+   flow, macro placement       a 196 um die, so that a macro reaches the notch  the stage failed                     no
+   ==========================  ===============================================  ===================================  ==============================
 
 Not demonstrated: the flow's failure on an unconnected supply pin. The grid
 stage runs ``check_power_grid`` on each supply net, and every stage that adds
