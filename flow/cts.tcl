@@ -68,6 +68,35 @@ foreach pair $gate_clocks {
   puts [format "FLOW: %s clocked from %s, %.1f um away" [$gate getName] [$best getName] [um $best_distance]]
 }
 
+# Memory clock drivers
+# ICGx1 alone drives the memory's clock pin at the macro's edge, with
+# 300 ps of slew and 120 ps of wire that push the memory's clock late and
+# its input hold out. A BUFx12 halfway along takes the wire.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach pair $gate_clocks {
+  set gate [lindex $pair 0]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set name "[$gate getName]_drive"
+  set driven_net [odb::dbNet_create $block "${name}_net"]
+  $driven_net setSigType CLOCK
+  set pins {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $driven_net
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $driven_net
+  lassign [$gate getLocation] gate_x gate_y
+  set pin_box [[lindex $pins 0] getBBox]
+  $buffer setLocation [expr {($gate_x + [$pin_box xMin]) / 2}] [expr {($gate_y + [$pin_box yMin]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+connect_supplies
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

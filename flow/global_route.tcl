@@ -28,7 +28,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 10 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 15 -verbose
 global_route -start_incremental
 detailed_placement

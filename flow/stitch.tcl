@@ -7,9 +7,9 @@ flow_dont_use
 
 set chains_per_group 4
 
-# Shift groups
-# A group is every scan flop below one clock mux, through clock buffers and
-# clock gates. The AHB flops shift with group 0.
+# Flops by clock mux
+# Every scan flop below one clock mux, through clock buffers and clock
+# gates, as the RTL connects them
 proc clock_sinks {net} {
   set found {}
   set pending [list $net]
@@ -57,13 +57,89 @@ if {$grouped != $all_scan} {
   fail "$grouped scan flops found below the group muxes, $all_scan in the design"
 }
 
-# Location order
-# Each group is walked as a serpentine over strips about two flop spacings
-# high, and the walk is cut into four chains of equal length.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Shift regions
+# The groups are drawn as four compact regions of equal flop count, and each
+# flop is clocked from its region's mux. Every mux selects clk in func,
+# capture and mbist, so only shift sees the change. The AHB flops keep their
+# own mux and count towards group 0, whose region lies nearest them.
+proc mux_net {group} {
+  return [[[[ord::get_db_block] findInst u_clock_control.u_mux_group$group.u_and_or] findITerm Y] getNet]
+}
+set ahb_flops [clock_sinks [[[$block findInst u_clock_control.u_mux_ahb.u_and_or] findITerm Y] getNet]]
+set core_flops {}
+set mux_nets {}
+for {set group 0} {$group < 4} {incr group} {
+  dict set mux_nets [[mux_net $group] getName] $group
+}
+foreach group {0 1 2 3} {
+  foreach inst [dict get $group_flops $group] {
+    if {$inst in $ahb_flops} continue
+    if {![dict exists $mux_nets [[[$inst findITerm CLK] getNet] getName]]} {
+      fail "[$inst getName] is not clocked straight from a group mux"
+    }
+    lassign [center $inst] x y
+    lappend core_flops [list $inst $x $y]
+  }
+}
+
+set total [expr {[llength $core_flops] + [llength $ahb_flops]}]
+set region_size [expr {$total / 4}]
+set group0_core [expr {$region_size + $total % 4 - [llength $ahb_flops]}]
+set ahb_x 0.0
+set ahb_y 0.0
+foreach inst $ahb_flops {
+  lassign [center $inst] x y
+  set ahb_x [expr {$ahb_x + $x / [llength $ahb_flops]}]
+  set ahb_y [expr {$ahb_y + $y / [llength $ahb_flops]}]
+}
+
+# Halves by x, then quarters by y, with group 0 on the AHB flops' side
+set by_x [lsort -real -index 1 $core_flops]
+set median_x [lindex $by_x [expr {[llength $by_x] / 2}] 1]
+set by_y [lsort -real -index 2 $core_flops]
+set median_y [lindex $by_y [expr {[llength $by_y] / 2}] 2]
+set first_count [expr {$group0_core + $region_size}]
+if {$ahb_x > $median_x} { set by_x [lreverse $by_x] }
+set halves [list [lrange $by_x 0 [expr {$first_count - 1}]] [lrange $by_x $first_count end]]
+set region_groups {{0 1} {2 3}}
+set assigned {}
+foreach half $halves groups $region_groups {
+  set by_y [lsort -real -index 2 $half]
+  if {$ahb_y > $median_y} { set by_y [lreverse $by_y] }
+  set near_count [expr {[lindex $groups 0] == 0 ? $group0_core : $region_size}]
+  dict set assigned [lindex $groups 0] [lrange $by_y 0 [expr {$near_count - 1}]]
+  dict set assigned [lindex $groups 1] [lrange $by_y $near_count end]
+}
+
+set moved 0
+set group_flops {}
+foreach group {0 1 2 3} {
+  set flops {}
+  set target [mux_net $group]
+  foreach item [dict get $assigned $group] {
+    set inst [lindex $item 0]
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $target} {
+      $clock_pin disconnect
+      $clock_pin connect $target
+      incr moved
+    }
+    lappend flops $inst
+  }
+  if {$group == 0} { lappend flops {*}$ahb_flops }
+  dict set group_flops $group $flops
+  puts "FLOW: region $group has [llength $flops] scan flops"
+}
+puts "FLOW: $moved flops moved to their region's mux"
+
+# Location order
+# Each region is walked as a serpentine over strips about two flop spacings
+# high, and the walk is cut into four chains of equal length.
 
 proc serpentine {flops} {
   set x_min 1e12; set x_max -1e12; set y_min 1e12; set y_max -1e12
@@ -221,7 +297,14 @@ foreach port [get_ports -filter "direction == output" *] {
 puts "FLOW: $output_buffers outputs buffered at the pin"
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Legal rows for the port buffers
+# Tie cells
+# One tie-low cell used to drive every scan_out buffer and every clock-gate
+# test enable across the die. Each load gets a tie cell of its own, which
+# keeps the net inside the slew limit.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Legal rows for the port and tie cells
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -4,3 +4,4 @@ place_round2,detail_place,61287,236.52,-132.6,-7.23,39.2,0,n/a,8829,51.1,runs/pl
 place_round3,detail_place,60911,236.52,1.6,0.00,40.6,0,n/a,8496,50.3,runs/place_round3.rst
 place_round4,detail_place,59862,235.44,0.42,0.00,40.5,0,n/a,8418,50.5,runs/place_round4.rst
 place_round5,detail_place,59862,235.44,0.76,0.00,n/a,0,n/a,8409,50.5,runs/place_round5.rst
+route_round1,global_route,59862,235.44,-116.66,-3.84,4.83,0,n/a,8649,n/a,runs/route_round1.rst

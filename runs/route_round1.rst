@@ -1,0 +1,186 @@
+.. ===========================================================================
+.. route_round1.rst : first run from placement to GDS
+.. ===========================================================================
+
+==============================
+Routing, round 1
+==============================
+
+Round 1 took the placed database of round 4 (59,862 cells at synthesis,
+8,205 scan flops, die side 235.44 um) into the new stages: scan stitching,
+clock trees with repair at the slow and fast corners, and global and
+detailed routing on M2 to M7. Detailed routing was still running when this
+record was written, so fill, the final database and the GDS do not exist
+yet. Every
+stage from the tree on reads the SS and FF libraries of all three Vt
+flavours as two corners and times the ports against the built tree.
+
+Scan chains
+===========
+
+The stitch stage groups the scan flops by the clock mux that they sit
+below, through clock buffers and clock gates, orders each group as a
+serpentine over strips two flop spacings high and cuts the walk into four
+chains. No chain begins or ends on a synchronizer's first stage. Each
+``scan_out`` buffer now takes the last flop's ``QN`` in place of the tie,
+and ``scan_in`` reaches the first ``SI`` through an input buffer. The order
+is written to ``build/flow/10_stitch.chains`` as chain, group, position and
+instance. ``SDFH`` has only ``QN``, so every flop inverts and a bit comes
+out of ``scan_out`` inverted once for each flop it passes. The chain lengths
+are given in the following table.
+
+.. table:: Shift groups and chains
+
+   =====  ======================  =====  ========================
+   Group  Clock mux               Flops  Chain lengths
+   =====  ======================  =====  ========================
+   0      ``u_mux_group0``, AHB     689  173, 172, 172, 172
+   1      ``u_mux_group1``        1,161  291, 290, 290, 290
+   2      ``u_mux_group2``        1,359  340, 340, 340, 339
+   3      ``u_mux_group3``        4,996  1,249 (four chains)
+   =====  ======================  =====  ========================
+
+The chains are balanced to within one flop inside each group but not across
+groups, because round 1 took the groups from the RTL's clock assignment.
+The specification (section 8.1) asks for compact layout regions of equal
+flop count, each flop clocked from its region's mux. ``stitch.tcl`` now does
+that after round 1: it cuts the die into four quarters of equal count by x
+and then y, with group 0 on the AHB flops' side, and moves each flop's clock
+pin to its region's mux. On the same placed database it moved 5,347 flops
+and gave regions of 2,052, 2,051, 2,051 and 2,051 flops and 16 chains of 512
+or 513. It also gives each tie-cell load its own tie cell (18 tie-low and 3
+tie-high cells). That version has run through the stitch stage only.
+
+The stage also puts a buffer on every input port (186) and on the 38
+outputs that had no buffer of their own, since sign-off wants one at each
+switching port.
+
+Clock trees
+===========
+
+The first tree put the 14 memory clock gates on a macro tree of their own.
+The gates' clock pins are now taken off during the build and hung on the
+nearest leaf net of their group's register tree. That alone left the
+memories about 230 ps behind the flops at the fast corner, because
+``ICGx1`` drove the macro's clock pin across the macro edge:
+
+.. code-block:: text
+
+   44.2  296.4   71.7  324.5 ^ u_flow_state...u_clock_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+        329.8  117.9  442.4 ^ u_flow_state...u_ram/clk (fakeram_256x128)
+   -294.49 slack (VIOLATED)  hold at u_ram/wd_in[19], fast corner
+
+A ``BUFx12`` halfway between each gate and its memory took the wire. The
+tree builder balanced the four group trees below ``clk`` itself (seven
+delay buffers), so no trim was needed. Mean clock arrival of each group's
+flops after repair is given in the following table.
+
+.. table:: Group insertion delay after repair (placement wires, M5 clock RC)
+
+   =====  ========  ==================  ==================
+   Group  Clock     Slow mean / spread  Fast mean / spread
+   =====  ========  ==================  ==================
+   0      ``clk``   393.9 / 20.9 ps     229.9 / 18.6 ps
+   1      ``clk``   391.2 / 17.9 ps     225.2 / 11.8 ps
+   2      ``clk``   399.1 / 35.9 ps     230.5 / 27.7 ps
+   3      ``clk``   409.9 / 44.8 ps     236.4 / 32.6 ps
+   0      ``hclk``   129.6 / 3.3 ps      72.1 / 2.2 ps
+   =====  ========  ==================  ==================
+
+The effect of the two memory clock fixes at the tree stage is given in the
+following table.
+
+.. table:: Tree stage before and after the memory clock fixes
+
+   ===============================  ===================  ==================
+   Figure                           Gates on macro tree   Leaf and BUFx12
+   ===============================  ===================  ==================
+   setup WNS / TNS before repair    -255.5 / -135.6 ns   -195.5 / -58.2 ns
+   hold WNS before repair           -322.9 ps            -153.5 ps
+   setup WNS / TNS after repair     -73.1 / -5.75 ns     -73.7 / -0.95 ns
+   hold WNS after repair            -23.2 ps             +4.1 ps
+   hold buffers                     4,520 (330 um2)      2,319 (169 um2)
+   hold-buffer share of cell area   3.73%                1.95%
+   ===============================  ===================  ==================
+
+Global route
+============
+
+Global routing had no overflow (20.7% of the M2 to M7 resources, 694,332 um
+of wire). Repair on its wires was slow (16.6 minutes for the stage, with
+10% of the failing endpoints) and left setup short:
+
+.. code-block:: text
+
+   wns max -175.03   tns max -38879.96   worst slack min -21.61   (before repair)
+   wns max -116.66   tns max -3835.49    worst slack min   4.83   (after repair)
+
+The worst path is the ingress byte count from ``s_axis_tkeep`` (355 ps
+budget). After the tree its input delay counts from a reference register
+with 451 ps of late latency, while ``in_count`` is captured by group 1 at
+about 371 ps early latency, so the 5% derates on 400 ps of tree take about
+40 ps from a path that had 0.4 ps at placement, and its input buffer takes
+another 18 ps. The other failing paths are the flow-state read into
+``flow_expand`` and, in the flow constraints only, ``test_mode`` through the
+scan-enable tree into the AHB registers. Routing was started anyway, since
+none of these depends on the router, to measure detailed routing and the
+extracted timing of a whole run.
+
+82 pins still broke the 320 ps slew limit at global route. The worst are the
+14 clock-gate ``SE`` pins on the single tie-low net that the ``scan_out``
+buffers used to share (455 ps), the rest are long scan-chain and port nets.
+
+Detailed route, fill and GDS
+============================
+
+Detailed routing started from the global-route database. Its first
+iteration read as follows when this record was written, and no later figure
+exists yet:
+
+.. code-block:: text
+
+   Completing 80% with 10628 violations.
+   elapsed time = 00:10:46, memory = 20686.47 (MB).
+
+Fill, the final database and the GDS have not been made.
+
+Runtimes
+========
+
+The stage runtimes with 6 threads are given in the following table.
+
+.. table:: Stage runtimes
+
+   ==================  ============
+   Stage               Time
+   ==================  ============
+   10 stitch           29 s
+   11 cts              5 min 19 s
+   12 global route     16 min 39 s
+   13 detail route     not finished
+   14 finish and GDS   not run
+   ==================  ============
+
+Open items
+==========
+
+- Round 1's shift groups follow the RTL's clock assignment (689 to 4,996
+  flops), so its chains range from 172 to 1,249 flops. The region version
+  of ``stitch.tcl`` has not been through the tree and routing yet; at the
+  stitch stage its placed setup read -106.2 ps against -82.4 ps, not yet
+  explained.
+- Setup misses at global route, mostly on the ingress count path.
+- In round 1 the tie-low net on the clock-gate ``SE`` pins and some long
+  chain and port nets break the slew limit. ``stitch.tcl`` now splits the
+  tie nets; the chain and port nets still need a ``repair_design`` after
+  the last timing repair.
+- ``buffer_ports`` left 37 unread AHB inputs (RSZ-0104), the two clocks,
+  ``rst_n`` and six ``s_axis_tkeep`` bits without a buffer of their own.
+  The last seven drive one cell each, and whether sign-off accepts those
+  cells as port buffers is not checked.
+- The FF library of the simple RVT cells has arcs that its SS twin lacks
+  (STA-1111 on ``XOR2``, ``XNOR2`` and ``HAxp5``), so the flow's fast-corner
+  view of those cells is uncertain. Sign-off reads one corner at a time.
+- Not checked here: the AHB shift-input match (AHB tree 130 ps against
+  about 394 ps for group 0 at the slow corner), skew within each group in
+  shift, the scan shift simulation through every chain, IR drop, drc and lvs.

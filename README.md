@@ -19,8 +19,9 @@ notch.
 
 The design is **not signed off**. The RTL is complete and passes its
 testbench; the layout has been taken through detailed placement on the
-L-shaped floorplan. Scan stitching, clock trees, routing, GDS and the full
-sign-off run are open.
+L-shaped floorplan, and a first run has gone on through scan stitching,
+clock trees and global routing (`runs/route_round1.rst`). Detailed routing,
+GDS and the full sign-off run are open.
 
 The following table gives each target against its measured figure and the
 run that gave it. The bench, mutant and early sign-off figures come from a
@@ -42,11 +43,11 @@ commit `d4f23ea`; the layout figures from placement round 5
 | Utilisation of the L area | 53% within a point, final layout | 50.5% at placement | `make check-floorplan` |
 | SLVT share of cells | at most 35% | 8.6% at placement | placement round 5, `make check-floorplan` |
 | Constraints, taps (`signoff run --early`) | pass | pass (44 of 44 sdc items) | CI |
-| Core clock at SS, routed, every mode | 888.9 ps | open | not routed yet |
+| Core clock at SS, routed, every mode | 888.9 ps | open: -116.7 ps at global route (flow constraints) | routing round 1 |
 | Hold at FF, every mode | no violation | open | not routed yet |
 | Static IR per rail | 3% at 1.25 times each mode's peak | open | not routed yet |
 | Shift skew within each group | 80 ps | open | no clock tree yet |
-| Hold buffers | under 8% of cell area | open | no hold repair yet |
+| Hold buffers | under 8% of cell area | 1.95% after the tree | routing round 1 (`runs/route_round1.rst`) |
 
 ## Using the repository
 
