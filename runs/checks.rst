@@ -48,5 +48,6 @@ On the first stitched database (before any fault was planted)
 clocks in the top level, and group 3 holds the packet buffer with its length
 queue. Chains balanced to within one flop, four to a group, need groups
 equal to within four flops, so the groups must be drawn as placement regions
-of equal flop count and each flop's clock taken from its region's mux; that
-is open.
+of equal flop count and each flop's clock taken from its region's mux. The
+stitch stage now does that (routing round 1 gives the figures); the check
+has not been run on its output yet.
