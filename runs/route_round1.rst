@@ -8,10 +8,8 @@ Routing, round 1
 
 Round 1 took the placed database of round 4 (59,862 cells at synthesis,
 8,205 scan flops, die side 235.44 um) into the new stages: scan stitching,
-clock trees with repair at the slow and fast corners, and global and
-detailed routing on M2 to M7. Detailed routing was still running when this
-record was written, so fill, the final database and the GDS do not exist
-yet. Every
+clock trees with repair at the slow and fast corners, global and detailed
+routing on M2 to M7, fill, the final database and the GDS. Every
 stage from the tree on reads the SS and FF libraries of all three Vt
 flavours as two corners and times the ports against the built tree.
 
@@ -133,16 +131,19 @@ buffers used to share (455 ps), the rest are long scan-chain and port nets.
 Detailed route, fill and GDS
 ============================
 
-Detailed routing started from the global-route database. Its first
-iteration read as follows when this record was written, and no later figure
-exists yet:
+Detailed routing started from the global-route database and ended with no
+violation of the router's rules after 47 minutes on 6 threads:
 
 .. code-block:: text
 
-   Completing 80% with 10628 violations.
-   elapsed time = 00:10:46, memory = 20686.47 (MB).
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 724699.
+   [INFO DRT-0267] cpu time = 04:27:56, elapsed time = 00:47:23, memory = 22343.95 (MB)
 
-Fill, the final database and the GDS have not been made.
+The finish stage then wrote the final database, netlist and the GDS with
+the platform's layer map (the fake macros left empty by GDS_ALLOW_EMPTY).
+Timing on the routed database with extracted parasitics, the sign-off run,
+DRC and LVS of the GDS had not been run when this record was written.
 
 Runtimes
 ========
@@ -157,8 +158,8 @@ The stage runtimes with 6 threads are given in the following table.
    10 stitch           29 s
    11 cts              5 min 19 s
    12 global route     16 min 39 s
-   13 detail route     not finished
-   14 finish and GDS   not run
+   13 detail route     47 min 23 s
+   14 finish and GDS   3 min 6 s
    ==================  ============
 
 Open items

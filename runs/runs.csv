@@ -5,3 +5,4 @@ place_round3,detail_place,60911,236.52,1.6,0.00,40.6,0,n/a,8496,50.3,runs/place_
 place_round4,detail_place,59862,235.44,0.42,0.00,40.5,0,n/a,8418,50.5,runs/place_round4.rst
 place_round5,detail_place,59862,235.44,0.76,0.00,n/a,0,n/a,8409,50.5,runs/place_round5.rst
 route_round1,global_route,59862,235.44,-116.66,-3.84,4.83,0,n/a,8649,n/a,runs/route_round1.rst
+route_round1,finish,59862,235.44,n/a,n/a,n/a,0,0,8707,51.9,runs/route_round1.rst

@@ -20,8 +20,9 @@ notch.
 The design is **not signed off**. The RTL is complete and passes its
 testbench; the layout has been taken through detailed placement on the
 L-shaped floorplan, and a first run has gone on through scan stitching,
-clock trees and global routing (`runs/route_round1.rst`). Detailed routing,
-GDS and the full sign-off run are open.
+clock trees, routing (no router violation) and a first GDS
+(`runs/route_round1.rst`). Timing on the routed layout, the full sign-off
+run, DRC and LVS are open.
 
 The following table gives each target against its measured figure and the
 run that gave it. The bench, mutant and early sign-off figures come from a
