@@ -143,9 +143,7 @@ report_worst_slack -min
 
 # Setup, then hold with a margin, at both corners
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-set area_before_hold [rsz::design_area]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 15 -verbose
-set area_after_hold [rsz::design_area]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -140,10 +140,71 @@ violation of the router's rules after 47 minutes on 6 threads:
    Total number of vias = 724699.
    [INFO DRT-0267] cpu time = 04:27:56, elapsed time = 00:47:23, memory = 22343.95 (MB)
 
-The finish stage then wrote the final database, netlist and the GDS with
-the platform's layer map (the fake macros left empty by GDS_ALLOW_EMPTY).
-Timing on the routed database with extracted parasitics, the sign-off run,
-DRC and LVS of the GDS had not been run when this record was written.
+The finish stage placed 112,141 fill and decap cells and wrote
+``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.sdc``.
+``stream.sh`` writes the KLayout technology with the LEF paths relative to
+the DEF's folder and merges the three Vt libraries' GDS with the platform's
+layer map (the fake macros left empty by ``GDS_ALLOW_EMPTY``). No cell is
+orphaned, and the GDS holds 791,552 via instances. KLayout warns that the
+DEF's units (1000) differ from its reader's. DRC and LVS of the GDS have not
+been run.
+
+The final layout holds 65,589 standard cells (8,707 um2 without taps and
+fill). 2,588 of them are hold buffers (189 um2, 2.17% of cell area), and
+clock buffers take 299 um2. Utilisation of the L was 51.9% at global route,
+which routing does not change. ``check_floorplan.py`` stops on the routed
+database, since ``odb.dbWireShapeItr`` is missing from the Python module.
+
+Sign-off timing
+===============
+
+``signoff run signoff/pan_mask.toml -j 6 --only timing --out
+build/signoff/timing-route`` read the routed database with fresh
+extraction, each mode and corner in its own session. Slack, parasitics,
+electrical and corners reported after about four minutes. The worst slack
+of each mode and corner, port paths included, is given in the following
+table.
+
+.. table:: Sign-off slack on the routed database (ns)
+
+   =======  ===============  ===============  ===============
+   Mode     SS setup / hold  TT setup / hold  FF setup / hold
+   =======  ===============  ===============  ===============
+   func     -0.064 / 0.017   0.094 / 0.008    0.167 / -0.003
+   shift    -0.158 / -0.444  -0.027 / -0.288  0.049 / -0.204
+   capture  -0.232 / 0.017   -0.067 / 0.008   0.027 / -0.000
+   mbist    -0.064 / 0.017   0.094 / 0.008    0.167 / -0.003
+   =======  ===============  ===============  ===============
+
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.063974 ns, s_axis_tkeep[2] to u_ingress_port.in_count[3]/D; 32 of 17941 endpoints miss
+   fail hold/func/FF: -0.002967 ns, u_packet_buffer.stage_data[18]/QN to ...g_macro[1].u_sram.u_ram/wd_in[18]; 4 endpoints
+   fail setup/capture/SS: -0.070717 ns, rst_n to u_ingress_port.credit_ok/D; 250 of 16346 endpoints miss
+   fail output_setup/capture/SS: -0.23154 ns, rst_n to m_axis_tvalid
+   fail output_setup/shift/SS: -0.15798 ns, rst_n to m_axis_tvalid
+   fail hold/shift/SS: -0.086441 ns, u_core_registers.u_request_sync.q/QN to u_ahb_registers.u_ack_sync.first_stage/SI
+   fail output_hold/shift/SS: -0.44421 ns, u_flow_state.clear_busy/QN to s_axis_tready
+
+Setup at the slow corner came out 53 ps better than at global route
+(-64 against -117 ps in ``func``). The ``rst_n`` paths in capture and shift
+are held by the 888.9 ps bound on a reset that the flow constraints never
+time in those modes. The shift hold misses are a chain hop from group 0
+into the AHB flops' ``SI``, whose tree is not matched to group 0's, and
+``s_axis_tready``, whose flop is in group 0 while the shift constraints
+time the port against group 1. Both depend on the group assignment and are
+to be read again with the regions.
+
+Electrical failed on slew in every mode (93 pins at SS), worst on the
+shared tie-low net at the clock-gate ``SE`` pins (475 ps against 320 ps).
+Parasitics failed on 64 of 66,334 nets with no or partial parasitics, all
+around the 38 output buffers added at the pins. The stitch stage moved each
+such port onto a new net named ``NAME_port`` and left the old net, still
+named like the port, on the buffer's input. The next round should keep the
+port on its own net and give the new net an ordinary name. The clock and
+constraint checks had not ended after 13 minutes and were stopped, so their
+results are not recorded.
 
 Runtimes
 ========
@@ -170,7 +231,8 @@ Open items
   of ``stitch.tcl`` has not been through the tree and routing yet; at the
   stitch stage its placed setup read -106.2 ps against -82.4 ps, not yet
   explained.
-- Setup misses at global route, mostly on the ingress count path.
+- Setup misses at global route and sign-off, mostly on the ingress count
+  path, and the reset-bound and shift port paths listed above.
 - In round 1 the tie-low net on the clock-gate ``SE`` pins and some long
   chain and port nets break the slew limit. ``stitch.tcl`` now splits the
   tie nets; the chain and port nets still need a ``repair_design`` after

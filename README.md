@@ -44,11 +44,11 @@ commit `d4f23ea`; the layout figures from placement round 5
 | Utilisation of the L area | 53% within a point, final layout | 50.5% at placement | `make check-floorplan` |
 | SLVT share of cells | at most 35% | 8.6% at placement | placement round 5, `make check-floorplan` |
 | Constraints, taps (`signoff run --early`) | pass | pass (44 of 44 sdc items) | CI |
-| Core clock at SS, routed, every mode | 888.9 ps | open: -116.7 ps at global route (flow constraints) | routing round 1 |
-| Hold at FF, every mode | no violation | open | not routed yet |
+| Core clock at SS, routed, every mode | 888.9 ps | open: setup -64 ps (func), -232 ps (capture, `rst_n` paths) | `signoff run --only timing`, routing round 1 |
+| Hold at FF, every mode | no violation | open: -3 ps (func), -204 ps (shift) | `signoff run --only timing`, routing round 1 |
 | Static IR per rail | 3% at 1.25 times each mode's peak | open | not routed yet |
 | Shift skew within each group | 80 ps | open | no clock tree yet |
-| Hold buffers | under 8% of cell area | 1.95% after the tree | routing round 1 (`runs/route_round1.rst`) |
+| Hold buffers | under 8% of cell area | 2.17% of the routed cell area | routing round 1 (`runs/route_round1.rst`) |
 
 ## Using the repository
 
