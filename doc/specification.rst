@@ -434,6 +434,19 @@ The RTL is frozen at commit ``be8a8ef``. Routing round 2b of that RTL gave
 core area of 40,000 um2. The outline is therefore fixed as given in the
 following table, with the core 1.08 um inside the die on every edge. Later
 RTL changes need a reason from a report, a review or a failing test.
+The following table lists the changes made since the freeze.
+
+.. table:: RTL changes after the freeze
+
+   ==========================  ====================================================
+   Change                      Reason
+   ==========================  ====================================================
+   Event counters, length      The sign-off ``rtl`` check paired 153 registers with
+   queue entries and output    other bits, because the flow's synthesis and the
+   queue entries are           check's reading of the RTL name the bits of an
+   registers of a generate     unpacked array differently. The logic is unchanged
+   loop                        (60,283 cells at synthesis against 60,285).
+   ==========================  ====================================================
 
 .. table:: Frozen outline
 
@@ -467,16 +480,22 @@ Each of the four shift groups has a clock mux that selects ``clk`` in
 ``func``, ``capture`` and ``mbist``, and a delayed copy of ``scan_clk`` in
 ``shift``. The AHB flops have a fifth mux, which selects ``hclk`` or the
 output of group 0's mux, and belong to group 0. Its shift input is taken
-straight from group 0's mux output, ahead of group 0's tree, because the
-AHB tree below its own mux is about one mux delay shorter than group 0's
-tree, so the two arrive together at every corner. The clock tree is built with that input
-taken off, since the tree builder otherwise balances the AHB flops against
-the whole ``clk`` tree. A delay line trimmed to the first routed layout
-would have had to track a 156 ps cell driving a long wire at the slow
-corner, and missed group 0 by 85 ps there. The copies are staggered by
+from group 0's mux output, ahead of group 0's tree, through a chain of
+buffers. The AHB tree below its own mux is far shallower than group 0's
+tree (64 ps against 183 ps at the slow corner, measured on the placement
+of round 3), so the chain makes up the difference. The tree stage builds the
+trees with that input taken off, because the tree builder otherwise
+balances the AHB flops against the whole ``clk`` tree, and then adds
+buffers to the chain until its delay at the slow corner is within 10 ps of
+the difference. Buffers track the tree across corners, where a delay line
+trimmed to the first routed layout, a 156 ps cell driving a long wire at
+the slow corner, missed group 0 by 85 ps. The copies are staggered by
 400 ps a group (0, 400, 800 and 1,200 ps, 360 to 440 ps apart at the
 typical corner) by delay lines of kit cells ahead of the muxes. The trees below the muxes are balanced to one
-insertion delay in ``func``.
+insertion delay in ``func``. Since the tree builder left whole branches of
+one group up to 55 ps apart, every leaf whose flops arrive more than 25 ps
+before the latest leaf of its group gets a buffer ahead of its loads, for
+up to three rounds.
 
 The top level clocks each unit from one group mux, as the following table
 gives, and the packet buffer from group 3.

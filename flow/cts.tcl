@@ -118,10 +118,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Insertion delay of each group
-# Mean arrival of each group's flops, by clock and corner, from the same
-# measurement that places the port budgets
-proc report_group_latency {} {
+# Shift group of each chained flop
+proc read_groups {} {
   set group_of {}
   set chains [open $::env(FLOW_BUILD)/10_stitch.chains]
   foreach line [split [read $chains] "\n"] {
@@ -130,6 +128,14 @@ proc report_group_latency {} {
     dict set group_of $name $group
   }
   close $chains
+  return $group_of
+}
+
+# Insertion delay of each group
+# Mean arrival of each group's flops, by clock and corner, from the same
+# measurement that places the port budgets
+proc report_group_latency {} {
+  set group_of [read_groups]
   set sums {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
@@ -148,6 +154,133 @@ proc report_group_latency {} {
   }
 }
 report_group_latency
+
+# Leaf trim
+# The tree builder leaves whole branches of a group apart (round 3 at SS:
+# group 3 spread over 55 ps, its east end in the south arm late), and
+# routing then took the spread past the 80 ps allowed within a shift group.
+# A leaf whose flops arrive more than 25 ps before the group's latest leaf
+# gets a buffer between its driver and its loads, for up to three rounds.
+proc leaf_latency {group_of} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set cell [$pin instance]
+    set name [sta::get_full_name $cell]
+    if {![dict exists $group_of $name]} continue
+    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    dict lappend times [list [dict get $group_of $name] [$net getName]] [dict get $corners slow]
+  }
+  set means {}
+  dict for {key values} $times {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+set group_of [read_groups]
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means [leaf_latency $group_of]
+  set latest {}
+  dict for {key mean} $means {
+    set group [lindex $key 0]
+    if {![dict exists $latest $group] || $mean > [dict get $latest $group]} { dict set latest $group $mean }
+  }
+  set trims {}
+  dict for {key mean} $means {
+    if {$mean < [dict get $latest [lindex $key 0]] - 25e-12} { lappend trims [lindex $key 1] }
+  }
+  puts "FLOW: trim round $round, [llength $trims] of [dict size $means] leaves early"
+  if {![llength $trims]} break
+  foreach net_name $trims {
+    set leaf_net [$block findNet $net_name]
+    set driver [[$leaf_net getFirstOutput] getInst]
+    set name "clkbuf_trim_${round}_[incr trim_count]"
+    set trimmed_net [odb::dbNet_create $block "${name}_net"]
+    $trimmed_net setSigType CLOCK
+    set loads {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $trimmed_net
+    }
+    set buffer [odb::dbInst_create $block $trim_master $name]
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $trimmed_net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+connect_supplies
+report_group_latency
+
+# AHB shift delay
+# In shift the AHB flops take group 0's clock through their own mux and the
+# hclk tree, which is far shallower than group 0's tree (round 3 at SS:
+# 120 ps against 380 ps from the clock port). Buffers ahead of the mux's
+# shift input make up the difference at the slow corner, so that the AHB
+# flops shift with group 0 and its chain hops into and out of them keep
+# their hold. The flow never times this input, so the chain is measured here.
+proc clock_arrival_at {pin_name clock corner} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} { fail "no $clock arrival at $pin_name" }
+  return [dict get $times $clock $corner]
+}
+
+proc mean_tree_latency {clock root_pin names corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {$names ne "all" && ![dict exists $names [sta::get_full_name [$pin instance]]]} continue
+    lappend times [dict get $corners $corner]
+  }
+  if {![llength $times]} { fail "no flops of $clock below $root_pin" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [expr {$mean - [clock_arrival_at $root_pin $clock $corner]}]
+}
+
+set group0_names {}
+dict for {name group} $group_of {
+  if {$group == 0} { dict set group0_names $name 1 }
+}
+sta::worst_slack_cmd max
+set group0_tree [mean_tree_latency clk u_clock_control.u_mux_group0.u_and_or/Y $group0_names slow]
+set ahb_tree [mean_tree_latency hclk u_clock_control.u_mux_ahb.u_and_or/Y all slow]
+set shift_delay [expr {$group0_tree - $ahb_tree}]
+puts [format "FLOW: group 0 tree %.1f ps, AHB tree %.1f ps, shift delay wanted %.1f ps at SS" \
+  [expr {$group0_tree * 1e12}] [expr {$ahb_tree * 1e12}] [expr {$shift_delay * 1e12}]]
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set mux_location [[$block findInst u_clock_control.u_mux_ahb.u_and_or] getLocation]
+set delay_count 0
+while {1} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set delay [expr {[clock_arrival_at u_clock_control.u_mux_ahb.u_and_or/B1 clk slow] \
+    - [clock_arrival_at u_clock_control.u_mux_group0.u_and_or/Y clk slow]}]
+  if {$delay >= $shift_delay - 10e-12} break
+  if {$delay_count >= 40} { fail "AHB shift delay stops at [expr {$delay * 1e12}] ps" }
+  set name "clkbuf_ahb_shift_$delay_count"
+  set input_net [$ahb_input getNet]
+  set output_net [odb::dbNet_create $block "${name}_net"]
+  $output_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  $ahb_input disconnect
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $ahb_input connect $output_net
+  $buffer setLocation {*}$mux_location
+  $buffer setPlacementStatus PLACED
+  incr delay_count
+}
+connect_supplies
+puts [format "FLOW: %d buffers give the AHB mux's shift input %.1f ps at SS, %.1f ps at FF" $delay_count \
+  [expr {$delay * 1e12}] [expr {([clock_arrival_at u_clock_control.u_mux_ahb.u_and_or/B1 clk fast] \
+  - [clock_arrival_at u_clock_control.u_mux_group0.u_and_or/Y clk fast]) * 1e12}]]
 
 report_wns
 report_tns

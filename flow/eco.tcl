@@ -51,6 +51,55 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $swaps] == 0} break
 }
 
+# Hold by threshold voltage
+# A failing hold path gets one cell a round swapped to its next slower
+# flavour (SLVT to LVT, LVT to RVT), the one with the most setup slack, as
+# long as that slack stays above 25 ps. The launching flop counts too, since
+# a chain hop has no other cell. Routing keeps 5 ps of hold in hand for the
+# coupling that sign-off adds and this session does not see.
+set slower {SL L L R}
+for {set round 1} {$round <= 4} {incr round} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set cell [$pin instance]
+      if {$cell ne "NULL" && $cell ni $cells} { lappend cells $cell }
+      if {[string match */CLK [get_full_name $pin]]} break
+    }
+    lappend failing $cells
+  }
+  set swaps {}
+  foreach cells $failing {
+    set best ""
+    set best_slack 25.0
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[regexp {^(clkbuf|clkload|delaybuf|cts)} [$inst getName]]} continue
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} continue
+      set slack 1e9
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+      if {$slack > $best_slack} {
+        set best [list $inst [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $slower $flavour]]]
+        set best_slack $slack
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne "NULL" && [lsearch -exact -index 0 $swaps [lindex $best 0]] < 0} {
+      lappend swaps $best
+    }
+  }
+  foreach swap $swaps {
+    lassign $swap inst master
+    $inst swapMaster $master
+  }
+  puts "FLOW: hold round $round, [llength $failing] endpoints under 5 ps, [llength $swaps] cells slowed"
+  report_worst_slack -min
+  report_wns
+  if {[llength $swaps] == 0} break
+}
+
 # The wires are unchanged, so the extraction still holds
 report_design_area
 report_wns

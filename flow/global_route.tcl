@@ -38,17 +38,21 @@ if {[llength $setup_critical]} {
 }
 
 # Slew and capacitance, then setup and hold at both corners
-repair_design
+# Routed wires came out longer than these estimates, and seven pins passed
+# the 320 ps slew limit at SS in round 3, so slew is repaired with 15% to
+# spare. Hold keeps 20 ps, since routing took up to 14 ps of the 10 ps kept
+# in round 3 at the memories' address pins at FF.
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 10 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
+repair_timing -hold -hold_margin 20 -max_buffer_percent 15 -verbose
 
 # Slew again on the chain and port nets that timing repair leaves long
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

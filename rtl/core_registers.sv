@@ -91,15 +91,20 @@ module core_registers (
   assign increment[5] = {1'b0, ev_truncated};
   assign increment[6] = {1'b0, ev_beat_dropped};
 
-  // An event in the cycle of a clear is lost
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  // An event in the cycle of a clear is lost. Each counter is a register of
+  // its own, so that synthesis and the RTL name its bits alike.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [31:0] count;
+
+    always_ff @(posedge clk) begin
       if (rst || counter_clear) begin
-        counter[i] <= 32'd0;
+        count <= 32'd0;
       end else begin
-        counter[i] <= counter[i] + {30'd0, increment[i]};
+        count <= count + {30'd0, increment[i]};
       end
     end
+
+    assign counter[i] = count;
   end
 
   // ---------------------------------------------------------------------------

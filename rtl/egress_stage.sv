@@ -276,14 +276,18 @@ module egress_stage #(
   assign out_pop  = m_axis_tvalid & m_axis_tready;
   assign out_slot = out_used - OW'(out_pop);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < OUT_DEPTH; i++) begin
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out_entry
+    logic [EW-1:0] value;
+
+    always_ff @(posedge clk) begin
       if (proc_valid & (out_slot == OW'(i))) begin
-        out_entry[i] <= out_new;
+        value <= out_new;
       end else if (out_pop & (i < OUT_DEPTH - 1)) begin
-        out_entry[i] <= out_entry[(i < OUT_DEPTH - 1) ? i + 1 : i];
+        value <= out_entry[(i < OUT_DEPTH - 1) ? i + 1 : i];
       end
     end
+
+    assign out_entry[i] = value;
   end
 
   logic [OW-1:0] out_used_next;

@@ -55,12 +55,16 @@ module length_queue #(
 
   assign load = write_select & {DEPTH{push}};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [13:0] value;
+
+    always_ff @(posedge clk) begin
       if (load[i]) begin
-        entry[i] <= {push_beats, push_count[3:0]};
+        value <= {push_beats, push_count[3:0]};
       end
     end
+
+    assign entry[i] = value;
   end
 
   // ---------------------------------------------------------------------------
