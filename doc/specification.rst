@@ -541,7 +541,10 @@ rail. Every bump column carries a VDD and a VSS strap on M9, and every bump
 row a pair on M8, 2 um wide and 4 um either side of the bump centre, so each
 pad covers a strap of its own rail. The pairs repeat every 16.7 um (three to
 a bump pitch), and the M7 straps every 5.4 um, because with straps at the
-bump pitch alone the first routed layout dropped 4.4% in capture. The bumps
+bump pitch alone the first routed layout dropped 4.4% in capture. The M5
+straps stand every 2.7 um. Most of the remaining drop was taken along the
+M1 and M2 rails to the nearest via stack, and halving the M5 pitch from
+5.4 um took the capture drop of routing round 3 from 3.21% to 2.25% on VSS. The bumps
 are the IR sources. Signals route on M1 to M7 only.
 Static IR drop must stay within 3% at 1.25 times each mode's peak power, so
 the limit at the functional workload's power is 2.4%.

@@ -282,6 +282,7 @@ puts [format "FLOW: %d buffers give the AHB mux's shift input %.1f ps at SS, %.1
   [expr {$delay * 1e12}] [expr {([clock_arrival_at u_clock_control.u_mux_ahb.u_and_or/B1 clk fast] \
   - [clock_arrival_at u_clock_control.u_mux_group0.u_and_or/Y clk fast]) * 1e12}]]
 
+estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
