@@ -492,10 +492,7 @@ trimmed to the first routed layout, a 156 ps cell driving a long wire at
 the slow corner, missed group 0 by 85 ps. The copies are staggered by
 400 ps a group (0, 400, 800 and 1,200 ps, 360 to 440 ps apart at the
 typical corner) by delay lines of kit cells ahead of the muxes. The trees below the muxes are balanced to one
-insertion delay in ``func``. Since the tree builder left whole branches of
-one group up to 55 ps apart, every leaf whose flops arrive more than 25 ps
-before the latest leaf of its group gets a buffer ahead of its loads, for
-up to three rounds.
+insertion delay in ``func``.
 
 The top level clocks each unit from one group mux, as the following table
 gives, and the packet buffer from group 3.

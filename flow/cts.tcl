@@ -155,68 +155,7 @@ proc report_group_latency {} {
 }
 report_group_latency
 
-# Leaf trim
-# The tree builder leaves whole branches of a group apart (round 3 at SS:
-# group 3 spread over 55 ps, its east end in the south arm late), and
-# routing then took the spread past the 80 ps allowed within a shift group.
-# A leaf whose flops arrive more than 25 ps before the group's latest leaf
-# gets a buffer between its driver and its loads, for up to three rounds.
-proc leaf_latency {group_of} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set cell [$pin instance]
-    set name [sta::get_full_name $cell]
-    if {![dict exists $group_of $name]} continue
-    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
-    dict lappend times [list [dict get $group_of $name] [$net getName]] [dict get $corners slow]
-  }
-  set means {}
-  dict for {key values} $times {
-    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
-
 set group_of [read_groups]
-set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set means [leaf_latency $group_of]
-  set latest {}
-  dict for {key mean} $means {
-    set group [lindex $key 0]
-    if {![dict exists $latest $group] || $mean > [dict get $latest $group]} { dict set latest $group $mean }
-  }
-  set trims {}
-  dict for {key mean} $means {
-    if {$mean < [dict get $latest [lindex $key 0]] - 25e-12} { lappend trims [lindex $key 1] }
-  }
-  puts "FLOW: trim round $round, [llength $trims] of [dict size $means] leaves early"
-  if {![llength $trims]} break
-  foreach net_name $trims {
-    set leaf_net [$block findNet $net_name]
-    set driver [[$leaf_net getFirstOutput] getInst]
-    set name "clkbuf_trim_${round}_[incr trim_count]"
-    set trimmed_net [odb::dbNet_create $block "${name}_net"]
-    $trimmed_net setSigType CLOCK
-    set loads {}
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $trimmed_net
-    }
-    set buffer [odb::dbInst_create $block $trim_master $name]
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm Y] connect $trimmed_net
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-  }
-}
-connect_supplies
-report_group_latency
 
 # AHB shift delay
 # In shift the AHB flops take group 0's clock through their own mux and the

@@ -75,3 +75,19 @@ shifts chain data; a bench run must pass on both (gatesim), so it cannot
 expect one value. The netlist's scan simulation covers the shift clocks.
 Survivors 3, 4, 21 and 22 are as before. The BIST runs test 11 of the
 1,216 compare bits, so a stuck compare bit elsewhere would survive.
+
+Third run, after the register change
+====================================
+
+The event counters and the length-queue and output-queue entries became
+registers of generate loops after the RTL freeze (the specification,
+section 7). The mutant check was run again on that RTL
+(``make mutants``). The draw holds the same mutants, with survivor 19 of
+the second run now numbered 20, and the result is unchanged.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Survivors 3, 4, 21 and 22 change no output, and 20 is survivor 19 above.
+The check stays open in ``signoff/pending``.
