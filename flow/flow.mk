@@ -137,7 +137,7 @@ cts: stitch
 	$(call flow_route_stage,11_cts,$(FLOW_BUILD)/10_stitch.odb,cts,,0)
 
 global_route: cts
-	$(call flow_route_stage,12_global_route,$(FLOW_BUILD)/11_cts.odb,global_route,,1)
+	$(call flow_route_stage,12_global_route,$(FLOW_BUILD)/11_cts.odb,global_route,flow/hold_select.tcl,1)
 
 detail_route: global_route
 	$(call flow_route_stage,13_detail_route,$(FLOW_BUILD)/12_global_route.odb,detail_route,,1)

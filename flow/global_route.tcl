@@ -6,6 +6,27 @@ source flow/open_corners.tcl
 flow_dont_use
 set_propagated_clock [all_clocks]
 
+# Hold buffers on paths that are now setup-critical
+# The tree stage repairs hold on placement estimates, and some of its buffers
+# land on paths that global-route wires then make setup-critical (round 2b:
+# seven on one mask write path, 290 ps in all). A session of its own routes
+# the tree stage's database and lists them, and they come out here before
+# this session routes, because removing buffers after global routing crashed
+# the router in round 4 (in GlobalRouter::removeNet). Hold is repaired again
+# below on the new wires, which keeps setup slack.
+set ::env(FLOW_HOLD_LIST) $::env(FLOW_BUILD)/12_setup_critical_holds.txt
+exec openroad -threads 6 -exit -no_init flow/hold_select.tcl >@ stdout 2>@ stderr
+set setup_critical {}
+set listed [open $::env(FLOW_HOLD_LIST)]
+foreach name [split [read $listed] "\n"] {
+  if {$name ne ""} { lappend setup_critical [get_cells $name] }
+}
+close $listed
+puts "FLOW: [llength $setup_critical] hold buffers removed from setup-critical paths"
+if {[llength $setup_critical]} {
+  remove_buffers {*}$setup_critical
+}
+
 # Routing resources
 # The platform's quarter off every layer. ASAP7 has no antenna rules.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -20,22 +41,6 @@ report_wns
 report_tns
 report_worst_slack -min
 report_tns -min
-
-# Hold buffers on paths that are now setup-critical
-# The tree stage repairs hold on placement estimates, and some of its buffers
-# land on paths that global-route wires then make setup-critical (round 2b:
-# seven on one mask write path, 290 ps in all). They come out here, and hold
-# is repaired again below on these wires, which keeps setup slack.
-set setup_critical {}
-foreach inst [get_cells hold*] {
-  if {[get_property [get_pins [get_full_name $inst]/Y] slack_max] < 20.0} {
-    lappend setup_critical [get_full_name $inst]
-  }
-}
-puts "FLOW: [llength $setup_critical] hold buffers removed from setup-critical paths"
-if {[llength $setup_critical]} {
-  remove_buffers {*}$setup_critical
-}
 
 # Slew and capacitance, then setup and hold at both corners
 # Routed wires came out longer than these estimates, and seven pins passed
