@@ -51,6 +51,32 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $swaps] == 0} break
 }
 
+# Slew by threshold voltage
+# The driver of each net over the slew limit is swapped to its SLVT flavour,
+# the strongest of the same footprint.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[regexp {^(clkbuf|clkload|delaybuf|cts)} [$inst getName]]} continue
+    if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour]} {
+      dict set drivers [$inst getName] [list $inst [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]]
+    }
+  }
+}
+dict for {name swap} $drivers {
+  lassign $swap inst master
+  if {$master ne "NULL"} { $inst swapMaster $master }
+}
+puts "FLOW: [dict size $drivers] slew drivers swapped to SLVT"
+report_check_types -max_slew -violators
+
 # Hold by threshold voltage
 # A failing hold path gets one cell a round swapped to its next slower
 # flavour (SLVT to LVT, LVT to RVT), the one with the most setup slack, as
@@ -58,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # a chain hop has no other cell. Routing keeps 5 ps of hold in hand for the
 # coupling that sign-off adds and this session does not see.
 set slower {SL L L R}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
     set cells {}
