@@ -101,7 +101,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set best_slack 25.0
     foreach cell $cells {
       set inst [sta::sta_to_db_inst $cell]
-      if {[regexp {^(clkbuf|clkload|delaybuf|cts)} [$inst getName]]} continue
+      if {$inst eq "NULL" || [regexp {^(clkbuf|clkload|delaybuf|cts)} [$inst getName]]} continue
       if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} continue
       set slack 1e9
       foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
