@@ -34,25 +34,25 @@ marked *first layout* are covered by runs that need the routed design.
    R4    serious   The kit's macro models OR each write into the old    Own models with plain writes and the LEF's ports,    bench ``test=workload`` (over 1,536
                    word and the register file's model has single-port   and a stuck-bit variant (6.3).                       beats), ``test=bist`` and
                    pins, so March C- cannot pass.                                                                            ``test=bist_stuck``
-   R5    serious   Utilisation sized on the synthesized area grows to   Judged on the routed layout, 53% within a point;     routed check: 53.3% of the L in routing round
-                   56 to 60% after scan and repair.                     trial box with 25% growth; outline fixed from the    3 (``make check-floorplan-routed``)
+   R5    serious   Utilisation sized on the synthesized area grows to   Judged on the routed layout, 53% within a point;     routed check: 54.0% of the L in routing round
+                   56 to 60% after scan and repair.                     trial box with 25% growth; outline fixed from the    4, over by hold buffers (open, ``make check-floorplan-routed``)
                                                                         first routed layout (7).
-   R6    serious   Scan-port registers of staggered groups lie 600 to   Chain-end registers listed as clocked apart; each    ``signoff run``, routing round 3: shift port
-                   840 ps from the mean arrival, beyond sign-off's      scan port's budget counts from its own group (8.1).  skew passes but for the AHB registers (open,
-                   window.                                                                                                   ``signoff/pending``)
-   R7    serious   Kit Liberty charges clock-pin energy on every edge,  Macro clocks gated by their access enable; macros    routing round 3: ``signoff`` power and ir
-                   and BIST and capture could run every macro at        idle in test mode; M8 and M9 sized for BIST (6.4,    (VSS 2.41%, open) and ``scripts/ir_modes.py``
-                   full rate over the macro row.                        8.2).                                                (capture VSS 3.21%, open)
+   R6    serious   Scan-port registers of staggered groups lie 600 to   Chain-end registers listed as clocked apart; each    ``signoff run``, routing round 4: port skew
+                   840 ps from the mean arrival, beyond sign-off's      scan port's budget counts from its own group (8.1).  passes in every mode and corner
+                   window.
+   R7    serious   Kit Liberty charges clock-pin energy on every edge,  Macro clocks gated by their access enable; macros    routing round 4: ``signoff`` power and ir
+                   and BIST and capture could run every macro at        idle in test mode; M8 and M9 sized for BIST (6.4,    (2.01%) and ``scripts/ir_modes.py`` (capture
+                   full rate over the macro row.                        8.2).                                                2.78%, mbist 2.42%, shift 0.53%)
    R8    serious   HREADYOUT low in reset refused address phases; a     ``hresetn`` taken synchronously, HREADYOUT high in   bench ``test=registers`` and
                    synchronizer on ``hresetn`` lost the first write;    reset, core access in core reset ends at once with   ``test=resets``: access in the first and
                    a core read in ``rst_n`` stalled the fabric.         ERROR (4.3).                                         second cycle after ``hresetn``, counter
                                                                                                                              read during a long ``rst_n``
    R9    serious   The scan flop's unconditional D hold arc fails       ``shift`` cuts hold into scan-flop D pins and idle   ``scripts/check_chains.py`` on the final
-                   every functional path from an earlier group into a   macro inputs; a script shows that no scan path       layout of routing round 3: no scan path
+                   every functional path from an earlier group into a   macro inputs; a script shows that no scan path       layout of routing round 4: no scan path
                    later one by 255 to 855 ps at FF.                    crosses a group (8.1).                               crosses a group
-   R10   serious   ``scan_en`` changed while groups 1 to 3 are still    ``scan_en`` changes only with no ``scan_clk``        ``scripts/scan_sim.sh`` on routing round 3:
-                   high makes an extra edge, and 12 of 16 chains        pulse and ``clk`` low (4.4).                         fails on the chains with AHB flops (open,
-                   unload one bit off.                                                                                       ``signoff/pending``)
+   R10   serious   ``scan_en`` changed while groups 1 to 3 are still    ``scan_en`` changes only with no ``scan_clk``        ``scripts/scan_sim.sh`` on routing round 4:
+                   high makes an extra edge, and 12 of 16 chains        pulse and ``clk`` low (4.4).                         load, capture and unload pass on all 16
+                   unload one bit off.                                                                                       chains
    R11   minor     The descriptor had no flow index or rewrite flag.    Flow index and new checksum (0: no rewrite) in the   every bench run compares ``m_axis_tuser``
                                                                         header mask bits (6.2).                              with the ingress TUSER
    R12   minor     Two run ends in one beat also occur with the first   "An end in lanes 0 to 2" (5.2).                      bench ``test=segments``: directed beats

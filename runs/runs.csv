@@ -12,3 +12,6 @@ route_round2b,signoff,60285,235.98,-66.10,-1.22,-20.08,0,0,8914,52.1,runs/route_
 route_round3,global_route,60285,233.82,-43.44,-13.97,-1.79,0,n/a,n/a,n/a,runs/route_round2.rst
 route_round3,eco,60285,233.82,-22.65,-1.39,-1.69,0,n/a,n/a,n/a,runs/route_round2.rst
 route_round3,signoff,60285,233.82,0.04,0.00,-414.44,0,0,8998,53.3,runs/route_round2.rst
+route_round4,global_route,60283,233.82,-60.71,-6.35,-34.63,0,n/a,n/a,n/a,runs/route_round4.rst
+route_round4,eco,60283,233.82,-46.77,-2.41,-17.07,0,n/a,n/a,n/a,runs/route_round4.rst
+route_round4,signoff,60283,233.82,-46.77,-2.41,-30.05,0,0,9275,54.0,runs/route_round4.rst

@@ -9,9 +9,9 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/route_round3.png" width="320" alt="Routed layout">
+<img src="runs/route_round4.png" width="320" alt="Routed layout">
 
-The picture is the routed layout of round 3 (standard cells blue, macros
+The picture is the routed layout of round 4 (standard cells blue, macros
 orange, pins red, fill left out) on the L-shaped outline; the port's MAC and
 PCS fill the north-east notch.
 
@@ -19,50 +19,59 @@ PCS fill the north-east notch.
 
 The design is **not signed off**. The RTL is frozen at commit `be8a8ef`,
 and the outline with it (233.82 um square bounding box, 41,004 um2 of L,
-specification section 7). Routing round 3 took that RTL from synthesis to a
-GDS, and `signoff run signoff/pan_mask.toml` has run in full on it, with the
-four modes `func`, `shift`, `capture` and `mbist` at SS, TT and FF. Setup is
-met in every mode and corner; DRC, LVS, equivalence, gate-level simulation,
-crossings and power pass. What fails is listed in `signoff/pending` and
-below.
+specification section 7); one later change, for the register pairing of
+the `rtl` check, is listed there. Routing round 4 took that RTL from
+synthesis to a GDS with `make signoff`, and `signoff run
+signoff/pan_mask.toml` has run in full on it, with the four modes `func`,
+`shift`, `capture` and `mbist` at SS, TT and FF. DRC, LVS, routing,
+equivalence, the `rtl` check, gate-level simulation, crossings, power,
+static IR and port skew pass, as do the scan simulation, IR in the test
+modes and the shift stagger. Setup, hold, slew and the hold-buffer share
+fail, as listed in `signoff/pending` and below.
 
 The following table gives each target against its measured figure and the
-run that gave it. Layout figures come from routing round 3
-(`runs/route_round2.rst`), built with the RTL of `be8a8ef` and the flow of
-commit `3aa9ff0`; sign-off figures from `signoff run --record` on that
-layout (`runs/signoff.csv`, written by the command), with the timing and
-crossing checks run again after the scan-port constraints of commit
-`0dfd71e`; bench, coverage and mutant figures from the CI run of commit
-`0dfd71e` (`.ci/run` on a clean checkout with an empty HOME).
+run that gave it. Layout and sign-off figures come from routing round 4
+(`runs/route_round4.rst`), built by `make signoff` from the files of commit
+`2fda526`; the sign-off record (`runs/signoff.csv`) is written by the
+command. Bench, coverage and mutant figures come from the same sign-off run,
+and CI (`.ci/run` on a clean checkout with an empty HOME) passed on commit
+`723d881`, whose files differ from `2fda526` only in the ECO stage, which
+CI does not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 beats per kcycle | 1,000 | bench `+test=workload` |
 | Latency, last beat in to first beat out | at most 16 cycles | 15 | bench `+test=workload` |
-| Bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| Bench runs on both netlists | all pass | 24 of 24 (`gatesim`) | full sign-off, round 3 |
-| Coverage of RTL lines and branches | 90% each | 99.2% and 98.9% | `signoff run --only coverage` |
+| Bench runs on the RTL | all pass | 12 of 12 | full sign-off, round 4 |
+| Bench runs on both netlists | all pass | 24 of 24 (`gatesim`) | full sign-off, round 4 |
+| Coverage of RTL lines and branches | 90% each | 99.2% and 98.9% | full sign-off, round 4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 | `runs/mutants.rst` |
-| Cells | about 48,000 (estimate) | 60,285 at synthesis (open) | round 3 synthesis |
+| Cells | about 48,000 (estimate) | 60,283 at synthesis (open) | round 4 synthesis |
 | `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | `runs/synth_first.rst` |
-| Placed WNS at SS | -45 ps or better | 0.00 ps | round 3 placement |
-| Setup, every mode and corner, routed | no violation | met, worst slack +0.04 ps | full sign-off, round 3 |
-| Hold, func, capture, mbist | no violation | -3.9 ps at FF (3 endpoints, macro address pins), -0.03 ps at TT, open | full sign-off, round 3 |
-| Hold, shift | no violation | -414 ps at SS into the AHB flops, open | full sign-off, round 3 |
-| Slew limit 320 ps | every pin | 7 pins over at SS (worst 355 ps), open | full sign-off, round 3 |
-| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 72 ps for 2 of 698 registers (length queue); 400 ps for the AHB registers in shift, open | full sign-off, round 3 |
-| Static IR, func workload | 2.4% | VDD pass, VSS 2.41% (open) | full sign-off, round 3 |
-| Static IR at 1.25 times peak | 3% | shift 0.52/0.60%, capture 2.78/3.21% (open), mbist 2.46/2.77% | `make check-ir`, round 3 |
-| Shift stagger at TT | 360 to 440 ps | 376.7, 403.3, 388.8 ps | `make check-stagger`, round 3 |
-| Skew within a shift group | 80 ps at every corner | group 3 87.4 ps (SS), AHB flops 414 ps after group 0 (SS), open | `make check-stagger`, round 3 |
-| Scan chains | 16, balanced to one flop, 4 a group | 16 of 512 or 513, 2,051 or 2,052 flops a group | `make check-chains-final` |
-| Scan simulation (load, capture, unload) | every chain | fails on the chains with AHB flops, open | `make scan-sim`, round 3 |
-| Four-state run of the final netlist | no unknown control output | pass | `make gate-xcheck` |
-| Hold buffers | under 8% of cell area | 4.66% | `make check-floorplan-routed` |
-| SLVT share of cells | at most 35% | 13.0% | `make check-floorplan-routed` |
-| Utilisation of the L area | 53% within a point | 53.3% | `make check-floorplan-routed` |
-| DRC (kit deck), LVS, router rules | clean | pass, pass, pass | full sign-off, round 3 |
-| Power at the functional workload | (recorded) | 69.0 mW | full sign-off, round 3 |
+| Placed WNS at SS | -45 ps or better | 0.00 ps | round 4 placement |
+| Setup, every mode and corner, routed | no violation | -46.8 ps at SS in func and mbist, -38.1 ps in capture (open) | full sign-off, round 4 |
+| Hold, func, capture, mbist | no violation | -18.8 ps at FF in func and mbist (15 endpoints, memory write data), TT met (open) | full sign-off, round 4 |
+| Hold, shift | no violation | -30.1 ps at SS into the AHB flops (open) | full sign-off, round 4 |
+| Slew limit 320 ps | every pin | 11 pins over, worst 393.5 ps at SS (open) | full sign-off, round 4 |
+| Clock slew 60 ps | every clock pin | 81.3 ps at TT on 2 pins (open) | full sign-off, round 4 |
+| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | met | full sign-off, round 4 |
+| Static IR, func workload | 2.4% | 2.01% at 69.1 mW | full sign-off, round 4 |
+| Static IR at 1.25 times peak | 3% | shift 0.53/0.41%, capture 2.78/2.14%, mbist 2.42/1.85% (VDD/VSS) | `make check-ir`, round 4 |
+| Shift stagger at TT | 360 to 440 ps | 395.2, 417.2, 428.3 ps | `make check-stagger`, round 4 |
+| Skew within a shift group | 80 ps at every corner | 59.8 ps worst (group 3, SS); AHB flops with group 0 60.5 ps | `make check-stagger`, round 4 |
+| Scan chains | 16, balanced to one flop, 4 a group | 16 of 512 or 513 | `make check-chains-final` |
+| Scan simulation (load, capture, unload) | every chain | pass, 0 mismatches | `make scan-sim`, round 4 |
+| Four-state run of the final netlist | no unknown control output | pass | `make gate-xcheck`, round 4 |
+| Hold buffers | under 8% of cell area | 8.11% (open) | `make check-floorplan-routed`, round 4 |
+| SLVT share of cells | at most 35% | 12.2% | `make check-floorplan-routed`, round 4 |
+| Utilisation of the L area | 53% within a point | 54.0% (open) | `make check-floorplan-routed`, round 4 |
+| DRC (kit deck), LVS, router rules | clean | pass, pass, pass | full sign-off, round 4 |
+| Power at the functional workload | (recorded) | 69.1 mW | full sign-off, round 4 |
+
+Round 3 (`runs/route_round2.rst`) met setup (+0.04 ps), the hold-buffer
+share (4.66%) and utilisation (53.3%), and missed the AHB shift clock, IR,
+port skew and the `rtl` check. Round 4 closed those and lost the first
+three on the memories' clocks, as the diagnosis in its record gives.
 
 ## Using the repository
 
@@ -108,14 +117,17 @@ about three hours on 6 to 10 threads.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures. The largest is
-the shift clock of the AHB flops: in round 3 the tree builder balanced the
-AHB mux's shift input against the whole `clk` tree and put 480 ps of delay
-buffers ahead of it, so chain hops into the AHB flops fail hold in shift and
-the scan simulation fails on those chains. The tree stage now keeps that
-input off the tree and puts it on group 0's mux output, which takes the
-next full run. The others are hold at the macro address pins at FF (4 ps),
-seven slew pins, the VSS drop in capture (3.21%) and at the functional
-workload (2.41%), group 3's shift skew (87 ps), the register pairing of
-the `rtl` check, the mutant bar, the cell estimate and the locked cell
-figure of 96,000, which is twice the requirements' planned 48,000.
+Open items stand in `signoff/pending` with their figures. Most share one
+cause: the clock gates of mask bank 0 and packet-buffer bank 0 hang on a
+leaf of group 3's tree 72 um away, so those macros are clocked about
+140 ps after the flops that feed them. That gives the setup misses
+(-46.8 ps) and the FF hold misses at their write data (-18.8 ps), and with
+the hold margin of 20 ps it took the hold buffers to 8.11% of cell area and
+utilisation to 54.0%. A memory gate on a level-4 tree net gives the clock
+slew miss (81.3 ps). The shift hold misses (-30.1 ps) come from the AHB
+shift chain, which clocks the AHB flops 49 ps after group 0 on the routed
+layout. Scan enable reaches the packet buffer's hold registers with
+393.5 ps of slew. The fixes are given in the round-4 record and each needs
+a run from the tree stage. The mutant bar (25 of 30, against 26), the cell
+estimate and the locked cell figure of 96,000, which is twice the
+requirements' planned 48,000, stay open as before.
