@@ -199,3 +199,8 @@ margin back to 10 ps with the memory clocks fixed; drive scan enable
 through a tree with a fanout limit on the packet buffer's hold registers.
 None of these fit in this session's time, and each needs a full run from
 the tree stage.
+
+The sign-off record (``runs/signoff.csv``) was renewed for the figures that
+round 4 moved (cell area, excepted endpoints, setup and hold slack) with
+``signoff run signoff/pan_mask.toml --only placement,exceptions,slack,record
+--record`` on the same layout.
