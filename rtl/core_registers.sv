@@ -95,12 +95,21 @@ module core_registers (
   // its own, so that synthesis and the RTL name its bits alike.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [31:0] count;
+    logic [2:0]  low_pair;
+    logic        low_carry;
+
+    // Carry into the upper half
+    // Taken from the two low bits and a wide AND rather than from a 32-bit
+    // adder, because the event's carry through all 32 bits missed setup.
+    assign low_pair  = {1'b0, count[1:0]} + {1'b0, increment[i]};
+    assign low_carry = low_pair[2] & (&count[15:2]);
 
     always_ff @(posedge clk) begin
       if (rst || counter_clear) begin
         count <= 32'd0;
       end else begin
-        count <= count + {30'd0, increment[i]};
+        count[15:0]  <= count[15:0] + {14'd0, increment[i]};
+        count[31:16] <= count[31:16] + {15'd0, low_carry};
       end
     end
 
