@@ -169,8 +169,10 @@ clock muxes select ``clk`` and ``hclk`` whatever its level.
 
 Each clock domain has its own reset. Every flop uses a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Every clock-gate enable
-is forced on during its domain's reset, so that gated registers are reset
-too.
+is forced on during its domain's reset while ``test_mode`` is low, so that
+gated registers are reset too. With ``test_mode`` high the memories' gates
+stay closed in reset as well (section 4.2). Outside these cases a memory's
+clock pin pulses only in cycles in which that port is accessed.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``. ``s_axis_tready`` is low at once while ``rst_n`` is
@@ -446,6 +448,11 @@ The following table lists the changes made since the freeze.
    queue entries are           check's reading of the RTL name the bits of an
    registers of a generate     unpacked array differently. The logic is unchanged
    loop                        (60,283 cells at synthesis against 60,285).
+   Upper half of each event    Routing round 4 missed setup by 38.1 ps from
+   counter takes its carry     ``frame_returned`` to bit 31 of the frames-out
+   from the two low bits and   counter, through the carry of a 32-bit increment.
+   a wide AND                  The count is unchanged, and the bench passes as
+                               before (60,591 cells at synthesis).
    ==========================  ====================================================
 
 .. table:: Frozen outline

@@ -568,6 +568,32 @@ def run_carry():
         result = case.engine.results[-1]
         assert len(result.masked) == len(right.masked), (result.masked, right.masked)
         trial += 1
+
+    # A read served from the write register. A1, B and A2 go back to back, so
+    # A2 reads the table while A1's write is still held, and its payload in
+    # beat 4 is loaded after that write has reached the macro. Read data
+    # reloaded from the macro by then would be flow A's word from before A1,
+    # so that word must give another result.
+    for trial in range(12):
+        flow = 400 + trial
+        other = 440 + 3 * trial
+        pan = make_pan(rng, 16)
+        split = 4 + trial % 8
+        a1 = filler(rng, rng.randrange(2, 10)) + pan[:split].encode()
+        a2 = pan[split:].encode() + b"X" + filler(rng, rng.randrange(1, 8))
+        stale = case.engine.flows.get(flow, model.FlowState())
+        state = model.scan_payload(a1, 0, len(a1), stale).state
+        right = model.scan_payload(a2, 0, len(a2), state)
+        wrong = model.scan_payload(a2, 0, len(a2), stale)
+        assert right.masked and sorted(right.masked) != sorted(wrong.masked), trial
+        middle = udp4(filler(rng, rng.randrange(1, 7)), pad_to=0)
+        late = Packet(a2, protocol="tcp", data_offset=8) if trial % 2 == 0 else Packet(a2, protocol="tcp", ip=6)
+        assert len(middle.build()) <= 48 and payload_offset(late) // 16 == 4
+        case.send(Packet(a1, protocol=rng.choice(("tcp", "udp"))), flow, gap=rng.randrange(3))
+        case.send(middle, other)
+        case.send(late, flow)
+        result = case.engine.results[-1]
+        assert len(result.masked) == len(right.masked), (result.masked, right.masked)
     case.counters()
     return case.finish()
 

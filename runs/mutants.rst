@@ -91,3 +91,135 @@ the second run now numbered 20, and the result is unchanged.
 
 Survivors 3, 4, 21 and 22 change no output, and 20 is survivor 19 above.
 The check stays open in ``signoff/pending``.
+
+Fourth run
+==========
+
+The specification gates each macro clock pin by its access enable (section
+6.4), forces every clock-gate enable on during its domain's reset (section
+4.3), and keeps the macros idle with their gates closed whenever
+``test_mode`` is high (section 4.2). No test checked this before. The macro
+models now count every clock edge that finds the port's access enable low,
+and the bench fails at the first one outside a core reset with ``test_mode``
+low. The count sits in the models, so the check runs unchanged on a netlist.
+Every run but ``workload`` also ends with 8 capture cycles inside a core
+reset, where the reset alone would open the gates. These checks caught
+survivor 22, mutant 102 of the control draw (both an SRAM gate enable stuck
+at 1) and survivor 3, which shows only in those capture cycles.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 200 s
+           fail pending/all: nothing fails under the pending row pan_mask:mutants:all: remove the row
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Both draws now pass their bars. The check fails only because the row of
+``signoff/pending`` that covered the draw over all modules has nothing
+left to cover.
+
+The RTL of this run carries the split counter carry of ``core_registers``.
+That moved one draw: mutant 20 is now a constant of the ``COMMAND`` decode,
+which is caught, and the shift-copy survivor is now number 19.
+
+The results before and after are given in the following table.
+
+.. table:: Mutant results
+
+   ========  ===========  ===========
+   Draw      Third run    Fourth run
+   ========  ===========  ===========
+   all       25 of 30     27 of 30
+   control   17 of 20     19 of 20
+   ========  ===========  ===========
+
+The control figure includes mutant 101, caught once the ``carry`` run
+gained the case described below.
+
+The survivors and their status are given in the following table.
+
+.. table:: Survivors of the fourth run
+
+   ====  ==========================================  ==================================================
+   #     Mutant                                      Status
+   ====  ==========================================  ==================================================
+   4     a bit of ``final_data``'s reset value       No output changes. ``final_data`` is loaded
+                                                     whenever ``final_valid`` can rise, and the mask
+                                                     store writes its bits only under the valid and
+                                                     the bit mask.
+   19    the shift copy of ``scan_clk`` into group   Acts only when ``scan_clk`` pulses in shift, as
+         1's mux stuck at 0                          survivor 19 of the second run.
+   21    a bit of the expansion of carried digit 16  No output changes. It alters carried starts 16 to
+                                                     18, and a reported match holds at least five
+                                                     digits of the frame within 19, so it starts at
+                                                     carried digit 14 or a newer one.
+   92    the pop term of the mask queue's merge      No output that the specification defines
+         inverted                                    changes. With one entry held back, an entry of
+                                                     the same word is queued behind it instead of
+                                                     merged. The masked writes leave the same word,
+                                                     and frame ends are released in the same order,
+                                                     one cycle later at most. No run reaches the
+                                                     case, nor does a case of 900 short frames back
+                                                     to back under egress back-pressure.
+   101   the flow-state read strobe stuck at 1       An output changes. Caught by the ``carry`` run
+                                                     once its case was added (below).
+   ====  ==========================================  ==================================================
+
+Mutant 101 reloads the read data in every cycle. The loaded state goes wrong
+when a flow's read is served from the write register and the payload reaches
+the tracker more than two cycles after the read, because the held write has
+gone to the macro by then while the macro's read data still shows the word
+from before it. That is the interface's case of packets of one flow with
+another flow's packet between, with the write not yet made. It needs the
+packet between to have three beats (UDP with up to 6 payload bytes), no idle
+cycle from the first packet's last beat to the third packet's second beat,
+and a third packet whose payload starts in beat 4 (TCP with data offset 8,
+or IPv6). A case of twelve such triples, each completing a PAN in the third
+packet, was written outside the run set. It fails on the mutant and passes
+on the RTL:
+
+.. code-block:: text
+
+   BENCH FAIL egress mismatch in frame 2 beat 3 (run probe101, cycle 302, time 269000)
+
+The ``carry`` run puts 4-beat frames between its pairs, which leave time for
+the write, and the 3-beat packets of the ``random`` run carry their payload
+in beat 2, so no run holds this case. It belongs in the ``carry`` run of the
+case generator.
+
+The ``carry`` run now ends with twelve such triples from the case generator,
+with the expected egress from the reference model. The first packet is TCP
+or UDP and holds 4 to 11 digits of a 16-digit PAN, the UDP frame between
+holds 1 to 6 payload bytes, and the third packet is TCP with data offset 8
+or over IPv6. The generator asserts that each triple gives another result
+from the flow's word before the first packet. The run takes 5,545 cycles
+instead of 5,348, and the bench and coverage checks pass. In the mutant
+check that followed, the ``carry`` run caught mutant 101 at the first triple
+(``egress mismatch in frame 700 beat 3``), and each triple alone after a
+fresh start fails on the mutant and passes on the RTL. The draw over all
+modules is unchanged, and the check still fails only on the pending row:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 302 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The macro clock check was seen to fail on copies of the RTL with a forced
+gate enable. An SRAM gate held open outside ``test_mode`` fails at the first
+edge after the first reset, and a register-file write gate without its
+``test_mode`` term fails in the closing capture cycles:
+
+.. code-block:: text
+
+   BENCH FAIL macro clock edge without an access at pan_mask_tb.dut.u_packet_buffer.g_bank[0].g_macro[0].u_sram.u_ram.clk (time 12000), 6 in all (run segments, cycle 14, time 12000)
+   BENCH FAIL macro clock edge without an access at pan_mask_tb.dut.u_mask_store.g_bank[0].u_regfile.u_regfile.wclk (time 2112994), 3 in all (run segments, cycle 2375, time 2113000)
+
+The specification does not say in so many words which rule holds in a core
+reset with ``test_mode`` high. The bench takes section 4.2's closed gates,
+which section 8.1 repeats, since section 4.3 gives gated registers as its
+reason and a macro has no reset. Nor does it give the cycle at which the
+core reset ends, so the bench allows edges up to the fourth ``clk`` edge
+after ``rst_n`` rises, from the parts of the minimum reset length. The
+bench, coverage and mutant checks were run on the RTL. The netlist runs
+(``gatesim``) were not, so the check has not yet been seen on a netlist.

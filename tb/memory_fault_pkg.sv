@@ -1,5 +1,5 @@
 // ===========================================================================
-// memory_fault_pkg.sv : stuck-bit switches for the macro models
+// memory_fault_pkg.sv : stuck bits and clock check of the macro models
 // ===========================================================================
 
 `timescale 1ns/1ps
@@ -21,6 +21,15 @@ package memory_fault_pkg;
   bit    single_value  = 1'b0;
   int    single_serial = 0;
   int    single_hits   = 0;
+
+  // Macro clock edges without an access. While idle_check is set, the models
+  // count each clock edge that finds the port's access enable low, and the
+  // first such edge names its macro, port and time.
+  bit      idle_check      = 1'b0;
+  int      checked_edges   = 0;
+  int      idle_edges      = 0;
+  string   idle_first      = "";
+  realtime idle_first_time = 0.0;
 
   // Macro instances of pan_mask, in the order of the fault index
   function automatic string macro_name(input int index);
@@ -45,6 +54,20 @@ package memory_fault_pkg;
   function automatic int count_hit();
     single_hits = single_hits + 1;
     return single_serial;
+  endfunction
+
+  // Counts a macro clock edge seen while idle_check is set, and returns the
+  // count of edges without an access
+  function automatic int count_edge(input string path, input string port, input bit access);
+    checked_edges = checked_edges + 1;
+    if (!access) begin
+      if (idle_edges == 0) begin
+        idle_first      = $sformatf("%s.%s", path, port);
+        idle_first_time = $realtime;
+      end
+      idle_edges = idle_edges + 1;
+    end
+    return idle_edges;
   endfunction
 
   // True when the single fault is on and path holds the chosen name

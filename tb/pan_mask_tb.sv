@@ -359,6 +359,73 @@ module pan_mask_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Macro clocks
+  // ---------------------------------------------------------------------------
+
+  // A macro clock pin may pulse only with its access enable high, or while
+  // the core reset forces the gates open. That reset ends at the latest at the
+  // fourth clk edge after rst_n rises (two synchronizer stages, the group's
+  // reset register and one cycle of synchronous reset). With test_mode high
+  // the gates stay closed, in a reset too. The macro models count the other
+  // edges while idle_check is set.
+  localparam int RESET_TAIL_EDGES = 4;
+
+  int release_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      release_edges <= 0;
+    end else if (release_edges < RESET_TAIL_EDGES) begin
+      release_edges <= release_edges + 1;
+    end
+  end
+
+  always @(negedge clk or posedge test_mode or negedge test_mode or negedge rst_n) begin
+    memory_fault_pkg::idle_check = test_mode === 1'b1 || (rst_n === 1'b1 && release_edges >= RESET_TAIL_EDGES);
+  end
+
+  always @(negedge clk) begin
+    if (memory_fault_pkg::idle_edges != 0) begin
+      fail($sformatf("macro clock edge without an access at %s (time %0t), %0d in all",
+                     memory_fault_pkg::idle_first, memory_fault_pkg::idle_first_time,
+                     memory_fault_pkg::idle_edges));
+    end
+  end
+
+  // Capture cycles in a core reset, with the mode pin changed while clk is
+  // stopped low and hclk is low. The block is empty, and the reset makes
+  // every outcome but the macro clocks known.
+  task automatic capture_in_reset(input int cycles);
+    if (scan_en !== 1'b0 || mbist_en !== 1'b0 || s_ahb_hsel !== 1'b0) begin
+      fail("capture cycles entered with scan_en, mbist_en or an AHB transfer active");
+    end
+    rst_n = 1'b0;
+    resets_started = resets_started + 1;
+    repeat (4) @(negedge clk);
+    clock_hold = 1'b1;
+    wait (clock_stopped);
+    @(negedge hclk);
+    #0.25;
+    test_mode = 1'b1;
+    @(negedge hclk);
+    #0.25;
+    clock_hold = 1'b0;
+    repeat (cycles) @(negedge clk);
+    clock_hold = 1'b1;
+    wait (clock_stopped);
+    @(negedge hclk);
+    #0.25;
+    test_mode = 1'b0;
+    @(negedge hclk);
+    #0.25;
+    clock_hold = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    resets_released = resets_released + 1;
+    repeat (8) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Ingress stream
   // ---------------------------------------------------------------------------
 
@@ -589,6 +656,16 @@ module pan_mask_tb;
     if (expect_memory[expect_pointer][176 + FRAME_END] !== 1'b1) begin
       fail($sformatf("run ended with expected frame %0d not seen", frame_index));
     end
+
+    // The workload run keeps its activity for power
+    if (workload_in_beats == 0) begin
+      capture_in_reset(8);
+    end
+    if (memory_fault_pkg::checked_edges == 0 || memory_fault_pkg::idle_edges != 0) begin
+      fail($sformatf("macro clocks: %0d edges checked, %0d without an access", memory_fault_pkg::checked_edges,
+                     memory_fault_pkg::idle_edges));
+    end
+    $display("macro clocks: %0d edges checked, none without an access", memory_fault_pkg::checked_edges);
     $display("%0d frames checked in %0d cycles", frames_checked, cycle);
     $display("FIGURE cycles %0d", cycle);
     if (workload_in_beats > 0) begin

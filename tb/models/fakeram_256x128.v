@@ -26,10 +26,18 @@ module fakeram_256x128 (
   // Own name and the fault selection last counted, for the single-macro fault
   string      instance_name;
   integer     counted_serial;
+  integer     idle_count;
 
   initial begin
     instance_name  = $sformatf("%m");
     counted_serial = -1;
+  end
+
+  // Clock edges without an access, while the testbench asks
+  always @(posedge clk) begin
+    if (memory_fault_pkg::idle_check) begin
+      idle_count = memory_fault_pkg::count_edge(instance_name, "clk", ce_in === 1'b1);
+    end
   end
 
   // An unknown enable or address loses the whole array, as in the kit model

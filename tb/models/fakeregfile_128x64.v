@@ -33,6 +33,7 @@ module fakeregfile_128x64 (
   // Own name and the fault selection last counted, for the single-macro fault
   string     instance_name;
   integer    counted_serial;
+  integer    idle_count;
 
   initial begin
     instance_name  = $sformatf("%m");
@@ -57,6 +58,19 @@ module fakeregfile_128x64 (
     read_time   = -2.0;
     clash_time  = -3.0;
     read_clash  = 1'b0;
+  end
+
+  // Clock edges without an access, while the testbench asks
+  always @(posedge wclk) begin
+    if (memory_fault_pkg::idle_check) begin
+      idle_count = memory_fault_pkg::count_edge(instance_name, "wclk", wen_in === 1'b1);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (memory_fault_pkg::idle_check) begin
+      idle_count = memory_fault_pkg::count_edge(instance_name, "rclk", ren_in === 1'b1);
+    end
   end
 
   // Write port, bit mask
