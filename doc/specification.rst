@@ -451,8 +451,10 @@ The following table lists the changes made since the freeze.
    Upper half of each event    Routing round 4 missed setup by 38.1 ps from
    counter takes its carry     ``frame_returned`` to bit 31 of the frames-out
    from the two low bits and   counter, through the carry of a 32-bit increment.
-   a wide AND                  The count is unchanged, and the bench passes as
-                               before (60,591 cells at synthesis).
+   a register that holds       A wide AND in its place (round 5) was chained by
+   whether bits 15 to 2 are    synthesis and still missed by 10.3 ps. The count
+   all ones                    is unchanged, and the bench passes as before
+                               (60,182 cells at synthesis).
    ==========================  ====================================================
 
 .. table:: Frozen outline

@@ -8,8 +8,8 @@ flow_dont_use
 # Clock gates off the tree
 # The tree builder puts the memories' clock gates on a macro tree of their
 # own, clocked well ahead of the flops. Each gate's clock pin is taken off
-# during the build and then hung on the nearest leaf of its group's register
-# tree, so that the gate, and the memory behind it, sees the flops' latency.
+# during the build and then given a branch of its own below, timed so that
+# the memory behind it sees the flops' latency.
 set gate_clocks {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -20,6 +20,31 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "FLOW: [llength $gate_clocks] clock gates taken off the tree"
+
+# Gates beside their memories
+# The placer puts a gate near its enable logic. In round 4 the flow-state
+# gates stood 93 um from their memories' clock pins, and the ICGx1 drove that
+# wire with 150 ps of slew, 174 ps from its clock pin to the memory's. Each
+# gate goes beside its memory's clock pin instead, so that the enable, which
+# has a cycle to spare, takes the wire.
+set gate_step [expr {4 * [$block getDbUnitsPerMicron]}]
+foreach pair $gate_clocks {
+  set gate [lindex $pair 0]
+  set pin "NULL"
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set pin $iterm }
+  }
+  if {$pin eq "NULL"} { fail "[$gate getName] drives no memory" }
+  set macro_box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set gate_x [expr {[$macro_box xMin] - $gate_step}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + $gate_step / 4}]
+  }
+  $gate setLocation $gate_x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+}
 
 # AHB mux off the tree
 # Its shift input hangs on group 0's mux output. Left there, the tree builder
@@ -33,49 +58,69 @@ $ahb_input disconnect
 
 # Trees
 # One tree below each group mux and the AHB mux, on BUFx12 in LVT, with the
-# wires estimated on M5.
+# wires estimated on M5. In round 5 a leaf spanned 50 um (86.8 ps of clock
+# slew at TT), and a level-4 buffer of group 3 was legalized beside a
+# packet-buffer macro 35 um from its 21 leaves, whose routed net of 171 um
+# ran that branch 100 ps late. Leaves are therefore kept within 30 um, and
+# the builder places its buffers clear of the macros.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -obstruction_aware -repair_clock_nets
 
-# Leaf buffers below a clock net: buffers that drive flop clock pins
-proc tree_leaves {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        set driver [$current getFirstOutput]
-        if {$driver ne "NULL"} { dict set leaves [[$driver getInst] getName] $current }
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        # Dummy loads that balance the tree drive nothing
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} { lappend pending $out }
-      }
-    }
-  }
-  return $leaves
-}
-
+# Memory gate branches
+# Hung on the nearest leaf, a memory's gate and drive buffer came on top of
+# the flops' latency, and in round 4 the memories of mask-store and
+# packet-buffer bank 0 were clocked 110 ps after their group's flops at this
+# stage (140 ps routed). That failed setup from their read data and hold at
+# their inputs. Each cluster of gates now gets a branch of its own from its
+# group mux, of BUFx12 stages about 60 um apart on the way to the gates, and
+# delay is added below once the tree is timed.
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clusters {}
 foreach pair $gate_clocks {
   lassign $pair gate net
   lassign [$gate getLocation] gate_x gate_y
-  set best ""
-  set best_distance 1e12
-  dict for {name leaf_net} [tree_leaves $net] {
-    lassign [[$block findInst $name] getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
+  set index 0
+  set joined 0
+  foreach cluster $clusters {
+    lassign $cluster cluster_net cluster_x cluster_y members
+    if {$cluster_net eq $net && [um [expr {abs($gate_x - $cluster_x) + abs($gate_y - $cluster_y)}]] < 25} {
+      lset clusters $index 3 [concat $members [list $gate]]
+      set joined 1
+      break
     }
+    incr index
   }
-  if {$best eq ""} { set best $net }
-  [$gate findITerm CLK] connect $best
-  puts [format "FLOW: %s clocked from %s, %.1f um away" [$gate getName] [$best getName] [um $best_distance]]
+  if {!$joined} { lappend clusters [list $net $gate_x $gate_y [list $gate]] }
+}
+
+set branches {}
+set branch_index 0
+foreach cluster $clusters {
+  lassign $cluster net gate_x gate_y members
+  set root [[$net getFirstOutput] getInst]
+  if {![regexp {u_mux_group(\d)} [$root getName] -> group]} { fail "[$net getName] is not a group mux output" }
+  lassign [$root getLocation] root_x root_y
+  set distance [um [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]]
+  set stages [expr {max(1, int(round($distance / 60.0)))}]
+  set input_net $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clkbuf_memory_${branch_index}_$stage"
+    set output_net [odb::dbNet_create $block "${name}_net"]
+    $output_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation [expr {$root_x + ($gate_x - $root_x) * $stage / $stages}] \
+      [expr {$root_y + ($gate_y - $root_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    set input_net $output_net
+  }
+  foreach gate $members {
+    [$gate findITerm CLK] connect $input_net
+    puts [format "FLOW: %s on branch %d of group %d, %d stages over %.1f um" [$gate getName] $branch_index $group $stages $distance]
+  }
+  lappend branches [list $branch_index $buffer $group $members]
+  incr branch_index
 }
 
 $ahb_input connect [$group0_output getNet]
@@ -193,6 +238,14 @@ set shift_delay [expr {$group0_tree - $ahb_tree}]
 puts [format "FLOW: group 0 tree %.1f ps, AHB tree %.1f ps, shift delay wanted %.1f ps at SS" \
   [expr {$group0_tree * 1e12}] [expr {$ahb_tree * 1e12}] [expr {$shift_delay * 1e12}]]
 
+# Routing adds more delay to this branch than to group 0's tree: in round 4
+# the AHB flops shifted 7 ps after group 0's mean here and 49 ps after it
+# routed, which failed hold on the chain hops into them, and in round 5,
+# with the chain 40 ps short, 41 ps before it here and 5 ps before it
+# routed, which failed hold on a hop out of them by 5.6 ps at FF. The chain
+# stops 32 ps short, to land the AHB flops just after group 0's mean.
+set ahb_route_allowance 32e-12
+
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set mux_location [[$block findInst u_clock_control.u_mux_ahb.u_and_or] getLocation]
 set delay_count 0
@@ -201,7 +254,7 @@ while {1} {
   sta::worst_slack_cmd max
   set delay [expr {[clock_arrival_at u_clock_control.u_mux_ahb.u_and_or/B1 clk slow] \
     - [clock_arrival_at u_clock_control.u_mux_group0.u_and_or/Y clk slow]}]
-  if {$delay >= $shift_delay - 10e-12} break
+  if {$delay >= $shift_delay - $ahb_route_allowance - 10e-12} break
   if {$delay_count >= 40} { fail "AHB shift delay stops at [expr {$delay * 1e12}] ps" }
   set name "clkbuf_ahb_shift_$delay_count"
   set input_net [$ahb_input getNet]
@@ -220,6 +273,72 @@ connect_supplies
 puts [format "FLOW: %d buffers give the AHB mux's shift input %.1f ps at SS, %.1f ps at FF" $delay_count \
   [expr {$delay * 1e12}] [expr {([clock_arrival_at u_clock_control.u_mux_ahb.u_and_or/B1 clk fast] \
   - [clock_arrival_at u_clock_control.u_mux_group0.u_and_or/Y clk fast]) * 1e12}]]
+
+# Memory branch delay
+# Delay buffers go ahead of each branch's last stage until its memories are
+# clocked within 10 ps of 15 ps ahead of their group's mean at SS. Early is
+# the safer side, since the memories' read paths and 50 ps input hold bind,
+# and routing made these branches later than estimated in round 4.
+set group_means {}
+foreach group {0 1 2 3} {
+  set names {}
+  dict for {name flop_group} $group_of {
+    if {$flop_group == $group} { dict set names $name 1 }
+  }
+  set root_pin u_clock_control.u_mux_group$group.u_and_or/Y
+  dict set group_means $group [expr {[mean_tree_latency clk $root_pin $names slow] + [clock_arrival_at $root_pin clk slow]}]
+}
+
+proc memory_clock_pins {gate} {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+    }
+  }
+  return $pins
+}
+
+proc branch_arrival {members corner} {
+  set latest 0.0
+  foreach gate $members {
+    foreach pin [memory_clock_pins $gate] {
+      set latest [expr {max($latest, [clock_arrival_at $pin clk $corner])}]
+    }
+  }
+  return $latest
+}
+
+foreach branch $branches {
+  lassign $branch index last_stage group members
+  set target [expr {[dict get $group_means $group] - 15e-12}]
+  set delays 0
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [branch_arrival $members slow]
+    if {$arrival >= $target - 10e-12} break
+    if {$delays >= 12} { fail "memory branch $index stops at [expr {$arrival * 1e12}] ps" }
+    set name "clkbuf_memory_delay_${index}_$delays"
+    set stage_input [$last_stage findITerm A]
+    set input_net [$stage_input getNet]
+    set output_net [odb::dbNet_create $block "${name}_net"]
+    $output_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    $stage_input disconnect
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $stage_input connect $output_net
+    $buffer setLocation {*}[$last_stage getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delays
+  }
+  puts [format "FLOW: memory branch %d of group %d, %d delay buffers, memories at %.1f ps against %.1f ps at SS, %.1f ps at FF" \
+    $index $group $delays [expr {$arrival * 1e12}] [expr {$target * 1e12}] [expr {[branch_arrival $members fast] * 1e12}]]
+}
+connect_supplies
+detailed_placement
 
 estimate_parasitics -placement
 report_wns

@@ -154,3 +154,11 @@ finish: eco
 	  flow/stream.sh $(FLOW_BUILD) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 
 route: finish
+
+# Picture of the routed layout, fill left out
+.PHONY: route-picture
+route-picture: eco
+	mkdir -p $(FLOW_BUILD)/reports
+	env FLOW_INPUT=$(FLOW_BUILD)/14_eco.odb FLOW_BOXES=$(FLOW_BUILD)/reports/routed_boxes.txt \
+	  openroad -exit -no_init flow/route_picture.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/reports/routed_boxes.txt $(FLOW_BUILD)/reports/routed.png

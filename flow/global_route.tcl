@@ -45,8 +45,10 @@ report_tns -min
 # Slew and capacitance, then setup and hold at both corners
 # Routed wires came out longer than these estimates, and seven pins passed
 # the 320 ps slew limit at SS in round 3, so slew is repaired with 15% to
-# spare. Hold keeps 20 ps, since routing took up to 14 ps of the 10 ps kept
-# in round 3 at the memories' address pins at FF.
+# spare. Hold keeps 10 ps. Round 4 kept 20, which took the hold buffers over
+# their budget of 8% of cell area, and its misses at the memories' input pins
+# came from their late clocks, which the memory branches of the tree stage
+# now remove.
 repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
@@ -54,7 +56,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 10 -verbose
-repair_timing -hold -hold_margin 20 -max_buffer_percent 15 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
 
 # Slew again on the chain and port nets that timing repair leaves long
 repair_design -slew_margin 15
@@ -65,6 +67,16 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Setup once more on the legal rows and their rerouted wires
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Slew on the incremental routes
+# An incremental route can come out far longer than a fresh one: in round 4
+# one scan-enable net read 427 ps here and under 272 ps when routed afresh,
+# and detailed routing kept the long route (393 ps at sign-off).
+estimate_parasitics -global_routing
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -95,21 +95,27 @@ module core_registers (
   // its own, so that synthesis and the RTL name its bits alike.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [31:0] count;
+    logic [15:0] low_next;
     logic [2:0]  low_pair;
+    logic        low_ones;
     logic        low_carry;
 
     // Carry into the upper half
-    // Taken from the two low bits and a wide AND rather than from a 32-bit
-    // adder, because the event's carry through all 32 bits missed setup.
+    // low_ones is registered as bits 15 to 2 being all ones, so that the
+    // event reaches the upper half through two gates. Through the carry of a
+    // 32-bit increment, or a wide AND that synthesis chained, it missed setup.
+    assign low_next  = count[15:0] + {14'd0, increment[i]};
     assign low_pair  = {1'b0, count[1:0]} + {1'b0, increment[i]};
-    assign low_carry = low_pair[2] & (&count[15:2]);
+    assign low_carry = low_pair[2] & low_ones;
 
     always_ff @(posedge clk) begin
       if (rst || counter_clear) begin
-        count <= 32'd0;
+        count    <= 32'd0;
+        low_ones <= 1'b0;
       end else begin
-        count[15:0]  <= count[15:0] + {14'd0, increment[i]};
+        count[15:0]  <= low_next;
         count[31:16] <= count[31:16] + {15'd0, low_carry};
+        low_ones     <= &low_next[15:2];
       end
     end
 
