@@ -58,13 +58,12 @@ $ahb_input disconnect
 
 # Trees
 # One tree below each group mux and the AHB mux, on BUFx12 in LVT, with the
-# wires estimated on M5. In round 5 a leaf spanned 50 um (86.8 ps of clock
-# slew at TT), and a level-4 buffer of group 3 was legalized beside a
-# packet-buffer macro 35 um from its 21 leaves, whose routed net of 171 um
-# ran that branch 100 ps late. Leaves are therefore kept within 30 um, and
-# the builder places its buffers clear of the macros.
+# wires estimated on M5. Round 6 kept leaves within 30 um and placed the
+# builder's buffers clear of the macros. On the same placement that took
+# group 3's spread at SS from 44 to 65 ps at this stage (the leaf limit
+# alone gave 65), so the builder's defaults stand.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -obstruction_aware -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
 # Memory gate branches
 # Hung on the nearest leaf, a memory's gate and drive buffer came on top of

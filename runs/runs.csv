@@ -15,3 +15,6 @@ route_round3,signoff,60285,233.82,0.04,0.00,-414.44,0,0,8998,53.3,runs/route_rou
 route_round4,global_route,60283,233.82,-60.71,-6.35,-34.63,0,n/a,n/a,n/a,runs/route_round4.rst
 route_round4,eco,60283,233.82,-46.77,-2.41,-17.07,0,n/a,n/a,n/a,runs/route_round4.rst
 route_round4,signoff,60283,233.82,-46.77,-2.41,-30.05,0,0,9275,54.0,runs/route_round4.rst
+route_round5,global_route,60591,233.82,-18.01,-0.06,-14.26,0,n/a,n/a,n/a,runs/route_round5.rst
+route_round5,eco,60591,233.82,-10.27,-0.01,5.04,0,n/a,n/a,n/a,runs/route_round5.rst
+route_round5,signoff,60591,233.82,-10.27,-0.01,-5.61,0,0,8718,52.6,runs/route_round5.rst
