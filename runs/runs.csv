@@ -18,3 +18,7 @@ route_round4,signoff,60283,233.82,-46.77,-2.41,-30.05,0,0,9275,54.0,runs/route_r
 route_round5,global_route,60591,233.82,-18.01,-0.06,-14.26,0,n/a,n/a,n/a,runs/route_round5.rst
 route_round5,eco,60591,233.82,-10.27,-0.01,5.04,0,n/a,n/a,n/a,runs/route_round5.rst
 route_round5,signoff,60591,233.82,-10.27,-0.01,-5.61,0,0,8718,52.6,runs/route_round5.rst
+route_round6,global_route,60182,233.82,-70.74,-0.37,4.93,0,n/a,n/a,n/a,runs/route_round6.rst
+route_round6,eco,60182,233.82,-22.92,-0.06,3.15,0,n/a,n/a,n/a,runs/route_round6.rst
+route_round6,signoff,60182,233.82,-22.92,-0.06,-0.48,0,0,8423,51.9,runs/route_round6.rst
+route_round7,global_route,60182,233.82,0.00,0.00,6.38,0,n/a,n/a,n/a,runs/route_round6.rst

@@ -20,56 +20,60 @@ PCS fill the north-east notch.
 The design is **not signed off**. The RTL is frozen at commit `be8a8ef`,
 and the outline with it (233.82 um square bounding box, 41,004 um2 of L,
 specification section 7); the later changes, each with its reason, are
-listed there. Routing round 5 took the RTL from synthesis to a GDS, and
-`signoff run signoff/pan_mask.toml` has run in full on it, with the four
-modes `func`, `shift`, `capture` and `mbist` at SS, TT and FF. DRC, LVS,
-routing, equivalence, gate-level simulation, crossings, power, static IR,
-port skew, slew and the mutant check pass, as do the scan simulation, IR in
-the test modes, the hold-buffer share and utilisation. One setup endpoint,
-a few shift hold hops, one clock pin's slew and the skew of shift group 3
-fail, as listed in `signoff/pending` and below.
+listed there. The current RTL (commit `a29736b`) was taken from synthesis
+to a GDS in routing round 6, and `signoff run signoff/pan_mask.toml` has
+run in full on it, with the four modes `func`, `shift`, `capture` and
+`mbist` at SS, TT and FF. DRC, LVS, routing, equivalence, the `rtl` check,
+gate-level simulation, crossings, power, static IR, slew and the mutant
+check pass. Setup into one mask bank, one shift hold hop, one clock pin's
+slew, one port register's skew, the skew of shift groups 1 and 3 and
+utilisation fail, as listed in `signoff/pending` and below.
 
-The following table gives each target against its measured figure and the
-run that gave it. Layout and sign-off figures come from routing round 5
-(`runs/route_round5.rst`), whose layout stages and inputs are given there
-(commit `2cfba02` with the flow scripts of `a29736b` less three settings);
-the sign-off record (`runs/signoff.csv`) is written by the command. The
-RTL of commit `a29736b` changes the counter carry once more after round 5,
-and round 6 (`runs/route_round6.rst`) is its run.
+The following table gives each target against its measured figure in
+routing round 6 (`runs/route_round6.rst`, built with `make route` from the
+files of commit `a29736b`) and in round 5 (`runs/route_round5.rst`, the RTL
+before the last counter change), the better round so far. The flow after
+round 6 (commit `10e1d16`) goes back to the tree builder's defaults; on
+round 6's placement its global route met setup and hold (round 7 in the
+round-6 record), and its detailed route had not finished at the time of
+this README. The sign-off record (`runs/signoff.csv`) still holds round 4's
+figures, so the command's `record` check fails on the moved figures.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained throughput | at least 1,000 beats per kcycle | 1,000 | bench `+test=workload` |
-| Latency, last beat in to first beat out | at most 16 cycles | 15 | bench `+test=workload` |
-| Bench runs on the RTL | all pass | 12 of 12 | full sign-off, round 5 |
-| Bench runs on both netlists | all pass | 24 of 24 (`gatesim`) | full sign-off, round 5 |
-| Coverage of RTL lines and branches | 90% each | 99.2% and 98.9% | full sign-off, round 5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `runs/mutants.rst` |
-| Cells | about 48,000 (estimate) | 60,591 at synthesis (open); 60,182 with the RTL of `a29736b` | round 5 and 6 synthesis |
-| `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | `runs/synth_first.rst` |
-| Placed WNS at SS | -45 ps or better | 0.00 ps | round 5 placement |
-| Setup, every mode and corner, routed | no violation | -10.3 ps at SS, one endpoint (frames-out counter) in func, capture and mbist (open) | full sign-off, round 5 |
-| Hold, func, capture, mbist | no violation | met | full sign-off, round 5 |
-| Hold, shift | no violation | SS met, -1.6 ps TT, -5.6 ps FF on AHB chain hops (open) | full sign-off, round 5 |
-| Slew limit 320 ps | every pin | met | full sign-off, round 5 |
-| Clock slew 60 ps | every clock pin | 86.8 ps at TT on one pin (open) | full sign-off, round 5 |
-| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | met | full sign-off, round 5 |
-| Static IR, func workload | 2.4% | 1.82% at 68.6 mW | full sign-off, round 5 |
-| Static IR at 1.25 times peak | 3% | shift 0.49/0.39%, capture 2.54/2.06%, mbist 2.35/2.19% (VDD/VSS) | `make check-ir`, round 5 |
-| Shift stagger at TT | 360 to 440 ps | 389.6, 406.8, 377.2 ps | `make check-stagger`, round 5 |
-| Skew within a shift group | 80 ps at every corner | group 3 99.4 ps at SS (open); groups 0 to 2 32.6 ps worst; AHB -4.7 ps from group 0's mean | `make check-stagger`, round 5 |
-| Scan chains | 16, balanced to one flop, 4 a group | 16 of 512 or 513 | `make check-chains-final`, round 5 |
-| Scan simulation (load, capture, unload) | every chain | pass | `make scan-sim`, round 5 |
-| Four-state run of the final netlist | no unknown control output | pass | `make gate-xcheck`, round 5 |
-| Hold buffers | under 8% of cell area | 1.12% | `make check-floorplan-routed`, round 5 |
-| SLVT share of cells | at most 35% | 14.3% | `make check-floorplan-routed`, round 5 |
-| Utilisation of the L area | 53% within a point | 52.6% | `make check-floorplan-routed`, round 5 |
-| DRC (kit deck), LVS, router rules | clean | pass, pass, pass | full sign-off, round 5 |
-| Power at the functional workload | (recorded) | 68.6 mW | full sign-off, round 5 |
+| Target | Limit | Round 6 | Round 5 | Run |
+|---|---|---|---|---|
+| Sustained throughput | at least 1,000 beats per kcycle | 1,000 | 1,000 | bench `+test=workload` |
+| Latency, last beat in to first beat out | at most 16 cycles | 15 | 15 | bench `+test=workload` |
+| Bench runs on the RTL | all pass | 12 of 12 | 12 of 12 | full sign-off |
+| Bench runs on both netlists | all pass | 24 of 24 | 24 of 24 | full sign-off (`gatesim`) |
+| Coverage of RTL lines and branches | 90% each | 99.2%, 98.9% | 99.2%, 98.9% | full sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | `runs/mutants.rst` |
+| Cells | about 48,000 (estimate) | 60,182 (open) | 60,591 (open) | synthesis |
+| `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | 36 | `runs/synth_first.rst` |
+| Placed WNS at SS | -45 ps or better | 0.00 ps | 0.00 ps | placement |
+| Setup, every mode and corner, routed | no violation | -22.9 ps at SS in func and mbist, 6 endpoints (open) | -10.3 ps, one endpoint | full sign-off |
+| Hold, func, capture, mbist | no violation | met | met | full sign-off |
+| Hold, shift | no violation | -0.5 ps at FF, one hop (open) | -5.6 ps at FF | full sign-off |
+| Slew limit 320 ps | every pin | met | met | full sign-off |
+| Clock slew 60 ps | every clock pin | 70.6 ps at TT, one pin (open) | 86.8 ps, one pin | full sign-off |
+| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 53.7 ps at SS, one egress register (open) | met | full sign-off |
+| Static IR, func workload | 2.4% | 1.93% at 63.5 mW | 1.82% at 68.6 mW | full sign-off |
+| Static IR at 1.25 times peak | 3% | not run | shift 0.49/0.39%, capture 2.54/2.06%, mbist 2.35/2.19% (VDD/VSS) | `make check-ir` |
+| Shift stagger at TT | 360 to 440 ps | not judged | 389.6, 406.8, 377.2 ps | `make check-stagger` |
+| Skew within a shift group | 80 ps at every corner | group 3 109.0 ps, group 1 90.0 ps at SS (open); AHB +4.2 ps from group 0 | group 3 99.4 ps at SS | `make check-stagger` |
+| Scan chains | 16, balanced to one flop, 4 a group | not run | 16 of 512 or 513 | `make check-chains-final` |
+| Scan simulation (load, capture, unload) | every chain | not run | pass | `make scan-sim` |
+| Four-state run of the final netlist | no unknown control output | not run | pass | `make gate-xcheck` |
+| Hold buffers | under 8% of cell area | 1.63% | 1.12% | `make check-floorplan-routed` |
+| SLVT share of cells | at most 35% | 15.8% | 14.3% | `make check-floorplan-routed` |
+| Utilisation of the L area | 53% within a point | 51.9% (open) | 52.6% | `make check-floorplan-routed` |
+| DRC (kit deck), LVS, router rules | clean | pass | pass | full sign-off |
+| Power at the functional workload | (recorded) | 63.5 mW | 68.6 mW | full sign-off |
 
 Round 5 gave each memory clock gate a branch of its own from its group mux,
 which removed the cause of round 4's setup, FF hold, slew and hold-buffer
-misses (`runs/route_round4.rst`).
+misses (`runs/route_round4.rst`). Round 6 fixed the counter carry and the
+AHB chain, and lost ground on a more uneven group-3 tree from a leaf
+diameter limit that the flow no longer sets.
 
 ## Using the repository
 
@@ -115,12 +119,15 @@ about three hours on 6 to 10 threads.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures. The setup miss
-(-10.3 ps) is the frames-out counter's carry, which synthesis chained
-through the wide AND of round 5; the RTL of commit `a29736b` registers it.
-The shift hold misses (-5.6 ps at FF) are hops out of the AHB flops, which
-the AHB chain clocks 4.7 ps ahead of group 0's mean. The clock slew miss
-and group 3's skew come from group 3's tree: one leaf spans 50 um, and one
-level-4 net, driven from beside a packet-buffer macro, routed to 171 um. The
-cell estimate and the locked cell figure of 96,000, which is twice the
-requirements' planned 48,000, stay open as before.
+Open items stand in `signoff/pending` with their figures from round 6.
+Most come from group 3's clock tree, which runs late in the south-east
+corner of the south arm, where the length queue's flops are dense: the
+setup miss into mask bank 2 (-22.9 ps), the port skew of one egress
+register, the group skews of the stagger check and the clock slew of one
+pin. The flow after round 6 goes back to the tree builder's defaults, whose
+tree on the same placement spans 44 ps against 65 ps and whose global route
+meets timing; its detailed route, sign-off and layout checks are the next
+step. Utilisation came out at 51.9% with fewer repair buffers. The cell
+estimate and the locked cell figure of 96,000, which is twice the
+requirements' planned 48,000, stay open as before, and the sign-off record
+is to be renewed on the next signed-off layout.
