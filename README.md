@@ -96,6 +96,7 @@ the floorplan check rejects a bad database, and the four-state Icarus run.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place` | ORFS synthesis, then the project's layout stages |
 | `make route` | scan stitching, clock trees, routing, ECO, fill and GDS |
+| `make route-picture` | the picture of the routed layout (`build/flow/reports/routed.png`) |
 | `make signoff` | every level from committed files to GDS, the full `signoff run`, then `make layout-checks` |
 | `make layout-checks` | scan simulation, four-state netlist run, IR per test mode, shift stagger and skew, floorplan and chains on the final layout |
 | `make layout-faults` | each of those checks on a bad input, which it must reject |
