@@ -17,12 +17,45 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
+# Slow clock branches by threshold voltage
+# Where a clock net is long and loaded, the buffers at its far end see a slow
+# ramp: in routing round 7, one group-3 branch in the south-east corner of
+# the south arm fed 24 leaf buffers over some 40 um, with 140 to 155 ps of
+# slew at their inputs at every corner, and its 240 flops came 50 to 59 ps
+# after the group's mean. A clock buffer whose input ramp is over 100 ps at
+# either corner, and the buffer that drives it, are swapped to SLVT, which
+# switches earlier on a slow ramp. The wires stay as they are.
+set slow_ramp 100.0
+set clock_swaps {}
+foreach cell [get_cells -quiet {clkbuf* clkload* cts*}] {
+  if {![regexp {^BUF.*_ASAP7_75t_(L|R)$} [get_property $cell ref_name]]} continue
+  set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+  if {[llength $input] != 1 || [get_property $input slew_max] <= $slow_ramp} continue
+  dict set clock_swaps [get_full_name $cell] [sta::sta_to_db_inst $cell]
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+    set upstream [$driver instance]
+    if {[regexp {^(clkbuf|clkload|cts)} [get_full_name $upstream]] &&
+        [regexp {^BUF.*_ASAP7_75t_(L|R)$} [get_property $upstream ref_name]]} {
+      dict set clock_swaps [get_full_name $upstream] [sta::sta_to_db_inst $upstream]
+    }
+  }
+}
+dict for {name inst} $clock_swaps {
+  regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  puts "FLOW: clock buffer $name to SLVT"
+}
+puts "FLOW: [dict size $clock_swaps] clock buffers on slow ramps swapped to SLVT"
+report_wns
+report_tns
+report_worst_slack -min
+
 # Setup by threshold voltage
 # The resizer stops on this database (RSZ-0074: it rebuilds each net it
 # changes from global routes that no longer match the routed wires). A cell
 # on a failing path is therefore swapped to its SLVT flavour instead, which
 # keeps its footprint and pins, so no wire moves. Clock cells keep their
-# flavour, so that the trees keep their balance.
+# flavour from here on, so that the trees keep their balance.
 for {set round 1} {$round <= 3} {incr round} {
   set swaps {}
   foreach inst [$block getInsts] {
@@ -84,17 +117,13 @@ report_check_types -max_slew -violators
 # a chain hop has no other cell. Routing keeps 5 ps of hold in hand for the
 # coupling that sign-off adds and this session does not see.
 set slower {SL L L R}
-for {set round 1} {$round <= 6} {incr round} {
-  set failing {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-      set cell [$pin instance]
-      if {$cell ne "NULL" && $cell ni $cells} { lappend cells $cell }
-      if {[string match */CLK [get_full_name $pin]]} break
-    }
-    lappend failing $cells
-  }
+
+# One cell of each failing path, the one with the most setup slack above
+# 25 ps, is swapped to its next slower flavour. A path is its list of cells
+# from the capturing flop back to the launching flop; the capturing flop
+# stays a candidate, since its flavour sets its hold time.
+proc slow_cells {failing} {
+  global slower
   set swaps {}
   foreach cells $failing {
     set best ""
@@ -120,17 +149,68 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $swap inst master
     $inst swapMaster $master
   }
-  puts "FLOW: hold round $round, [llength $failing] endpoints under 5 ps, [llength $swaps] cells slowed"
-  report_worst_slack -min
-  report_wns
-  if {[llength $swaps] == 0} break
+  return [llength $swaps]
 }
 
-# The wires are unchanged, so the extraction still holds
-report_design_area
-report_wns
-report_tns
-report_worst_slack -min
-report_tns -min
+for {set round 1} {$round <= 6} {incr round} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set cell [$pin instance]
+      if {$cell ne "NULL" && $cell ni $cells} { lappend cells $cell }
+      if {[string match */CLK [get_full_name $pin]]} break
+    }
+    lappend failing $cells
+  }
+  set count [slow_cells $failing]
+  puts "FLOW: hold round $round, [llength $failing] endpoints under 5 ps, $count cells slowed"
+  report_worst_slack -min
+  report_wns
+  if {$count == 0} break
+}
 
+# Hold of chain hops in shift mode
+# The flow's constraints keep clk and hclk asynchronous, so a chain hop
+# between a group-0 flop and an AHB flop, both below scan_clk in shift, has
+# no hold check here. A session of its own reads the shift constraints at
+# both corners and lists each hop under 5 ps with its cells; this session
+# slows one cell of each as above, judged by its functional setup slack.
+set shift_db $::env(FLOW_BUILD)/14_eco_shift.odb
+set shift_holds $::env(FLOW_BUILD)/14_eco_shift_holds.txt
+for {set round 1} {$round <= 4} {incr round} {
+  write_db $shift_db
+  file delete $shift_holds
+  exec env FLOW_INPUT=$shift_db FLOW_SDC=constraints/pan_mask_shift.sdc FLOW_SPEF=$spef \
+    FLOW_HOLDS=$shift_holds openroad -threads 4 -exit -no_init flow/eco_shift.tcl >@ stdout 2>@ stderr
+  if {![file readable $shift_holds]} { fail "the shift-mode session wrote no list" }
+  set failing {}
+  set in [open $shift_holds]
+  foreach line [split [read $in] "\n"] {
+    if {$line eq ""} continue
+    lassign $line slack names
+    set cells {}
+    foreach name $names {
+      set cell [sta::find_instance $name]
+      if {$cell eq "NULL" || $cell eq ""} { fail "shift-mode path cell $name not found" }
+      lappend cells $cell
+    }
+    lappend failing $cells
+  }
+  close $in
+  set count [slow_cells $failing]
+  puts "FLOW: shift hold round $round, [llength $failing] endpoints under 5 ps, $count cells slowed"
+  if {$count == 0} break
+}
+file delete $shift_db
+report_worst_slack -min
+report_wns
+
+# The wires are unchanged, so the extraction still holds. The closing
+# figures come from a session of its own on the written database: in the
+# first run of the shift rounds, this session's incremental timing read a
+# setup WNS of -857.65 ps at the end, where a fresh session on the same
+# database and parasitics read 0.00 ps.
 write_stage
+exec env FLOW_INPUT=$::env(FLOW_OUTPUT) FLOW_SPEF=$spef \
+  openroad -threads 4 -exit -no_init flow/eco_report.tcl >@ stdout 2>@ stderr

@@ -145,7 +145,7 @@ detail_route: global_route
 # Timing ECO on the routed wires, then fill, final database, DEF, netlist and
 # the GDS with the platform's layer map
 eco: detail_route
-	$(call flow_route_stage,14_eco,$(FLOW_BUILD)/13_detail_route.odb,eco,flow/extract.tcl,1)
+	$(call flow_route_stage,14_eco,$(FLOW_BUILD)/13_detail_route.odb,eco,flow/extract.tcl flow/eco_shift.tcl flow/eco_report.tcl constraints/pan_mask_shift.sdc,1)
 
 finish: eco
 	$(call flow_route_stage,15_finish,$(FLOW_BUILD)/14_eco.odb,finish,,1)

@@ -190,8 +190,9 @@ proc tree {mux} {
   set pending [list $root]
   while {[llength $pending]} {
     set pending [lassign $pending driver]
+    # The tree's dummy loads (clkload) drive no net
     set net [get_nets -quiet -of_objects $driver]
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {![llength $loads]} continue
     lappend drivers $driver
