@@ -20,9 +20,9 @@ report_tns -min
 # Slow clock branches by threshold voltage
 # Where a clock net is long and loaded, the buffers at its far end see a slow
 # ramp: in routing round 7, one group-3 branch in the south-east corner of
-# the south arm fed 24 leaf buffers over some 40 um, with 140 to 155 ps of
-# slew at their inputs at every corner, and its 240 flops came 50 to 59 ps
-# after the group's mean. A clock buffer whose input ramp is over 100 ps at
+# the south arm fed 24 leaf buffers over some 40 um, with 137 to 184 ps of
+# slew at their inputs at every corner, and its 252 flops came 39 to 59 ps
+# after the group's mean at SS. A clock buffer whose input ramp is over 100 ps at
 # either corner, and the buffer that drives it, are swapped to SLVT, which
 # switches earlier on a slow ramp. The wires stay as they are.
 set slow_ramp 100.0

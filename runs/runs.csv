@@ -21,4 +21,7 @@ route_round5,signoff,60591,233.82,-10.27,-0.01,-5.61,0,0,8718,52.6,runs/route_ro
 route_round6,global_route,60182,233.82,-70.74,-0.37,4.93,0,n/a,n/a,n/a,runs/route_round6.rst
 route_round6,eco,60182,233.82,-22.92,-0.06,3.15,0,n/a,n/a,n/a,runs/route_round6.rst
 route_round6,signoff,60182,233.82,-22.92,-0.06,-0.48,0,0,8423,51.9,runs/route_round6.rst
-route_round7,global_route,60182,233.82,0.00,0.00,6.38,0,n/a,n/a,n/a,runs/route_round6.rst
+route_round7,global_route,60182,233.82,0.00,0.00,6.38,0,n/a,n/a,n/a,runs/route_round7.rst
+route_round7,detail_route,60182,233.82,-7.54,-0.02,-6.38,0,0,n/a,n/a,runs/route_round7.rst
+route_round7a,signoff,60182,233.82,1.37,0.00,-2.65,0,0,8560,52.2,runs/route_round7.rst
+route_round7b,signoff,60182,233.82,1.37,0.00,4.85,0,0,8560,52.2,runs/route_round7.rst

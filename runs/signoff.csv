@@ -2,16 +2,16 @@ name,figure,value
 pan_mask,bench_cycles,3026
 pan_mask,bench_latency_cycles,15
 pan_mask,bench_sustained_beats_per_kcycle,1000
-pan_mask,cell_area_um2,9275.46
+pan_mask,cell_area_um2,8559.52
 pan_mask,core_area_um2,53666.4
 pan_mask,die_area_um2,54671.8
-pan_mask,excepted_endpoints,12876
+pan_mask,excepted_endpoints,12931
 pan_mask,exceptions,26
-pan_mask,hold_slack_ns,-0.030054
+pan_mask,hold_slack_ns,0.004854
 pan_mask,max_delays_ns,0.8889
 pan_mask,period_ns,0.8889
-pan_mask,power_mw,69.0056
-pan_mask,setup_slack_ns,-0.046769
-pan_mask,synth_cells,60274
-pan_mask,timed_endpoints,69477
-pan_mask,wire_length_um,596190
+pan_mask,power_mw,68.8466
+pan_mask,setup_slack_ns,0.001365
+pan_mask,synth_cells,60171
+pan_mask,timed_endpoints,69533
+pan_mask,wire_length_um,577310

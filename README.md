@@ -9,71 +9,66 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/route_round5.png" width="320" alt="Routed layout">
+<img src="runs/route_round7.png" width="320" alt="Routed layout">
 
-The picture is the routed layout of round 5 (standard cells blue, macros
+The picture is the routed layout of round 7 (standard cells blue, macros
 orange, pins red, fill left out) on the L-shaped outline; the port's MAC and
 PCS fill the north-east notch.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `be8a8ef`,
+`signoff run signoff/pan_mask.toml` gives **SIGNOFF PASS** on routing
+round 7b: every check in the four modes `func`, `shift`, `capture` and
+`mbist` at SS, TT and FF passes, and the project's layout checks
+(`make layout-checks`) pass too. The RTL is frozen at commit `be8a8ef`,
 and the outline with it (233.82 um square bounding box, 41,004 um2 of L,
 specification section 7); the later changes, each with its reason, are
-listed there. The current RTL (commit `a29736b`) was taken from synthesis
-to a GDS in routing round 6, and `signoff run signoff/pan_mask.toml` has
-run in full on it, with the four modes `func`, `shift`, `capture` and
-`mbist` at SS, TT and FF. DRC, LVS, routing, equivalence, the `rtl` check,
-gate-level simulation, crossings, power, static IR, slew and the mutant
-check pass. Setup into one mask bank, one shift hold hop, one clock pin's
-slew, one port register's skew, the skew of shift groups 1 and 3 and
-utilisation fail, as listed in `signoff/pending` and below.
+listed there. Two items stay open in `signoff/pending`, both on the cell
+count, which is an estimate (see "Open items").
 
-The following table gives each target against its measured figure in
-routing round 6 (`runs/route_round6.rst`, built with `make route` from the
-files of commit `a29736b`) and in round 5 (`runs/route_round5.rst`, the RTL
-before the last counter change), the better round so far. The flow after
-round 6 (commit `10e1d16`) goes back to the tree builder's defaults; on
-round 6's placement its global route met setup and hold (round 7 in the
-round-6 record), and its detailed route had not finished at the time of
-this README. The sign-off record (`runs/signoff.csv`) still holds round 4's
-figures, so the command's `record` check fails on the moved figures.
+Round 7b is the RTL of commit `a29736b` and the flow scripts of commit
+`fba2aa0` (`runs/route_round7.rst`): round 6's synthesis and placement,
+the tree, global route and detailed route of the flow after round 6, and
+the ECO stage of commit `fba2aa0`. The sign-off record
+(`runs/signoff.csv`) holds its figures. The table gives each target
+against its measured figure in round 7b and in round 6
+(`runs/route_round6.rst`), the round before.
 
-| Target | Limit | Round 6 | Round 5 | Run |
+| Target | Limit | Round 7b | Round 6 | Run |
 |---|---|---|---|---|
 | Sustained throughput | at least 1,000 beats per kcycle | 1,000 | 1,000 | bench `+test=workload` |
 | Latency, last beat in to first beat out | at most 16 cycles | 15 | 15 | bench `+test=workload` |
 | Bench runs on the RTL | all pass | 12 of 12 | 12 of 12 | full sign-off |
 | Bench runs on both netlists | all pass | 24 of 24 | 24 of 24 | full sign-off (`gatesim`) |
 | Coverage of RTL lines and branches | 90% each | 99.2%, 98.9% | 99.2%, 98.9% | full sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | `runs/mutants.rst` |
-| Cells | about 48,000 (estimate) | 60,182 (open) | 60,591 (open) | synthesis |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | full sign-off, `runs/mutants.rst` |
+| Cells | about 48,000 (estimate) | 60,182 (open) | 60,182 (open) | synthesis |
 | `TRACKER_SLOTS` | 36 to 48, nearest 48,000 cells | 36 | 36 | `runs/synth_first.rst` |
 | Placed WNS at SS | -45 ps or better | 0.00 ps | 0.00 ps | placement |
-| Setup, every mode and corner, routed | no violation | -22.9 ps at SS in func and mbist, 6 endpoints (open) | -10.3 ps, one endpoint | full sign-off |
-| Hold, func, capture, mbist | no violation | met | met | full sign-off |
-| Hold, shift | no violation | -0.5 ps at FF, one hop (open) | -5.6 ps at FF | full sign-off |
+| Setup, every mode and corner, routed | no violation | met, +1.4 ps at SS | -22.9 ps at SS, 6 endpoints | full sign-off |
+| Hold, func, capture, mbist | no violation | met, +4.9 ps at FF | met | full sign-off |
+| Hold, shift | no violation | met, +5.4 ps at FF | -0.5 ps at FF, one hop | full sign-off |
 | Slew limit 320 ps | every pin | met | met | full sign-off |
-| Clock slew 60 ps | every clock pin | 70.6 ps at TT, one pin (open) | 86.8 ps, one pin | full sign-off |
-| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 53.7 ps at SS, one egress register (open) | met | full sign-off |
-| Static IR, func workload | 2.4% | 1.93% at 63.5 mW | 1.82% at 68.6 mW | full sign-off |
-| Static IR at 1.25 times peak | 3% | not run | shift 0.49/0.39%, capture 2.54/2.06%, mbist 2.35/2.19% (VDD/VSS) | `make check-ir` |
-| Shift stagger at TT | 360 to 440 ps | not judged | 389.6, 406.8, 377.2 ps | `make check-stagger` |
-| Skew within a shift group | 80 ps at every corner | group 3 109.0 ps, group 1 90.0 ps at SS (open); AHB +4.2 ps from group 0 | group 3 99.4 ps at SS | `make check-stagger` |
-| Scan chains | 16, balanced to one flop, 4 a group | not run | 16 of 512 or 513 | `make check-chains-final` |
-| Scan simulation (load, capture, unload) | every chain | not run | pass | `make scan-sim` |
-| Four-state run of the final netlist | no unknown control output | not run | pass | `make gate-xcheck` |
-| Hold buffers | under 8% of cell area | 1.63% | 1.12% | `make check-floorplan-routed` |
-| SLVT share of cells | at most 35% | 15.8% | 14.3% | `make check-floorplan-routed` |
-| Utilisation of the L area | 53% within a point | 51.9% (open) | 52.6% | `make check-floorplan-routed` |
+| Clock slew 60 ps | every clock pin | 39.9 ps at TT | 70.6 ps at TT, one pin | full sign-off |
+| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 33.0 ps, 23.1 ps at SS | 53.7 ps at SS, one register | full sign-off |
+| Static IR, func workload | 2.4% | 1.83% at 68.8 mW | 1.93% at 63.5 mW | full sign-off |
+| Static IR at 1.25 times peak | 3% | shift 0.53/0.44%, capture 2.78/2.36%, mbist 2.47/2.03% (VDD/VSS) | not run | `make check-ir` |
+| Shift stagger at TT | 360 to 440 ps | 378.3, 421.3, 395.6 ps | not judged | `make check-stagger` |
+| Skew within a shift group | 80 ps at every corner | 68.0 ps at SS (group 3, the widest); AHB +13.7 ps from group 0 | group 3 109.0 ps at SS | `make check-stagger` |
+| Scan chains | 16, balanced to one flop, 4 a group | 16 of 512 or 513 | not run | `make check-chains-final` |
+| Scan simulation (load, capture, unload) | every chain | pass | not run | `make scan-sim` |
+| Four-state run of the final netlist | no unknown control output | pass | not run | `make gate-xcheck` |
+| Hold buffers | under 8% of cell area | 1.34% | 1.63% | `make check-floorplan-routed` |
+| SLVT share of cells | at most 35% | 14.0% | 15.8% | `make check-floorplan-routed` |
+| Utilisation of the L area | 53% within a point | 52.2% | 51.9% | `make check-floorplan-routed` |
 | DRC (kit deck), LVS, router rules | clean | pass | pass | full sign-off |
-| Power at the functional workload | (recorded) | 63.5 mW | 68.6 mW | full sign-off |
+| Power at the functional workload | (recorded) | 68.8 mW | 63.5 mW | full sign-off |
 
-Round 5 gave each memory clock gate a branch of its own from its group mux,
-which removed the cause of round 4's setup, FF hold, slew and hold-buffer
-misses (`runs/route_round4.rst`). Round 6 fixed the counter carry and the
-AHB chain, and lost ground on a more uneven group-3 tree from a leaf
-diameter limit that the flow no longer sets.
+Round 7 went back to the tree builder's defaults, which met setup and the
+clock checks. Its first ECO left one shift hold hop that the flow's
+constraints could not see and a group-3 branch 87 ps wide at SS; the ECO
+stage of commit `fba2aa0` times shift hold in a session of its own and puts
+the buffers on that branch's slow clock ramps on SLVT, which closed both.
 
 ## Using the repository
 
@@ -120,15 +115,30 @@ about three hours on 6 to 10 threads.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures from round 6.
-Most come from group 3's clock tree, which runs late in the south-east
-corner of the south arm, where the length queue's flops are dense: the
-setup miss into mask bank 2 (-22.9 ps), the port skew of one egress
-register, the group skews of the stagger check and the clock slew of one
-pin. The flow after round 6 goes back to the tree builder's defaults, whose
-tree on the same placement spans 44 ps against 65 ps and whose global route
-meets timing; its detailed route, sign-off and layout checks are the next
-step. Utilisation came out at 51.9% with fewer repair buffers. The cell
-estimate and the locked cell figure of 96,000, which is twice the
-requirements' planned 48,000, stay open as before, and the sign-off record
-is to be renewed on the next signed-off layout.
+Two rows stand in `signoff/pending`, both outside the sign-off command's
+checks:
+
+- `cells-estimate`: synthesis gives 60,182 cells against the planned
+  estimate of about 48,000. `TRACKER_SLOTS` is at 36, the setting nearest
+  48,000; a slot is a register and a compare, and the 160-entry length
+  queue costs about 10,000 cells.
+- `lock-cells`: the locked limits plan 96,000 cells, twice the 48,000 of
+  the requirements, so the size bar of the lock is looser than the one the
+  requirements imply. The design is within both.
+
+Margins that round 7b leaves are thin: setup at SS keeps 1.4 ps (a
+memory's read data into its BIST compare register), the capture mode's
+worst input path 4.6 ps, and group 3's tree 12 ps of its 80 ps window at
+SS, mended by threshold voltage rather than by the tree's topology. The
+ECO stage's own session read a setup WNS of -857.65 ps after its shift
+rounds where a fresh session read 0.00 ps; the cause was not found, and the
+stage takes its closing figures from a fresh session.
+
+Weaknesses of the bench, found by reasoning and not by a failing run: the
+macro clock check takes a core reset to end at the fourth `clk` edge after
+`rst_n` rises (`tb/README.rst`), one edge later than the RTL needs, so a
+stray macro clock edge in that last reset cycle would pass; and the `carry`
+run's held-write triples, which catch mutant 101, hold their case only
+while the pipeline leaves no idle cycle between the first packet's last
+beat and the third packet's second beat (`runs/mutants.rst`), so a change
+of the pipeline's latency could take the case away unseen.
