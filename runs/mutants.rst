@@ -223,3 +223,19 @@ core reset ends, so the bench allows edges up to the fourth ``clk`` edge
 after ``rst_n`` rises, from the parts of the minimum reset length. The
 bench, coverage and mutant checks were run on the RTL. The netlist runs
 (``gatesim``) were not, so the check has not yet been seen on a netlist.
+
+Sign-off of routing round 7b
+============================
+
+The full sign-off of routing round 7b (RTL of commit ``a29736b``, the same
+bench) ran the mutant check and the netlist runs (``gatesim``, 24 of 24)
+with the macro clock check in the models:
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The survivors are 4, 21 and 92 of the table above and number 20, the shift
+copy of ``scan_clk`` into group 1's mux stuck at 0, which is survivor 19
+of that table under the draw's numbering for this RTL.
