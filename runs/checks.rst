@@ -83,3 +83,26 @@ in ``make layout-faults``; they were not run again on routing round 3.
    ``check_floorplan.py``          hold buffers added in memory: 11.73% of cell      routing round 1
                                    area; a signal net on M8
    ==============================  ================================================  ==========================
+
+``make layout-faults`` ran again on the final layout of routing round 7b.
+Four of the five targets rejected their bad input at once:
+
+.. code-block:: text
+
+   pattern1 chain 5: unload cycle 400 u_tracker_ring.tr_addr[8]$_DFF_P_
+   SCAN-CHECK mismatches 23, 22 of them in flops clocked by hclk
+   XCHECK unknown m_axis_tvalid
+   shift    VDD      12.68     15.85    37.90    5.41  FAIL (at most 3%)
+   stagger  typical  group 1 to 2    -12.0 ps  FAIL (360 to 440 ps)
+
+The fifth did not. Round 7b has 1,575 hold buffers, and with every one
+swapped to ``BUFx24`` they take 7.54% of the cell area, under the 8%
+limit, so the hold-buffer item passed on the fault. The check failed only
+on another item (buffers in the notch), and the target, which looks for
+the hold-buffer line, failed. The fault now also adds one more such buffer
+beside each, a hold repair twice as large, and the check rejects it:
+
+.. code-block:: text
+
+   FAULT every hold buffer (1575) swapped to BUFx24_ASAP7_75t_R, and as many more added beside them
+   FAIL  hold buffers     3150 buffers named hold<N>, 1378 um2 = 14.03% of 9823 um2 cell area (under 8%)

@@ -83,7 +83,15 @@ def plant_fault(block, name):
         swapped = [inst for inst in block.getInsts() if is_hold_buffer(inst)]
         for inst in swapped:
             inst.swapMaster(largest)
-        print(f"FAULT every hold buffer ({len(swapped)}) swapped to {largest.getName()}")
+        # A hold repair twice as large: one more buffer beside each
+        number = 1 + max(int(inst.getName()[4:]) for inst in swapped)
+        for inst in swapped:
+            twin = odb.dbInst_create(block, largest, f"hold{number}")
+            number += 1
+            twin.setLocation(*inst.getLocation())
+            twin.setPlacementStatus("PLACED")
+        print(f"FAULT every hold buffer ({len(swapped)}) swapped to {largest.getName()}, "
+              f"and as many more added beside them")
     elif name == "signal-on-m8":
         net = odb.dbNet_create(block, "fault_m8_net")
         wire = odb.dbWire_create(net)
