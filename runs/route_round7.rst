@@ -173,3 +173,31 @@ threshold voltage, not with the tree's topology.
 The table of runs (``runs/runs.csv``) gives round 7's detailed route with
 the figures that the ECO stage read on its routed parasitics before any
 change (-7.54 ps of setup, -6.38 ps of hold, in the flow's view).
+
+Round 7b again from a clean checkout
+====================================
+
+``make signoff`` ran in a fresh clone of commit ``fba2aa0``, with an empty
+``build/`` folder of its own, and was brought forward to commit
+``641815a`` while its detailed routing ran (that step changed only the
+records, ``signoff/pending``, ``runs/signoff.csv`` and a comment of the ECO
+stage, so every stage before the ECO saw inputs of the same content). It
+took 140 minutes on the Makefile's thread counts (4 for synthesis and
+placement, 6 for the later stages, 8 for sign-off). Its final netlist and
+DEF are byte for byte those of round 7b, its written SDC differs only in
+the date line, and it ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS pan_mask: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  scan-sim
+   PASS  gate-xcheck
+   PASS  check-ir
+   PASS  check-stagger
+   PASS  check-floorplan-routed
+   PASS  check-chains-final
+
+The lock check had nothing to compare in that clone, whose parent folder
+holds no lock. The ECO stage's own session read the same -857.65 ps after
+its shift rounds there, so that reading repeats exactly at fixed thread
+counts.

@@ -30,7 +30,10 @@ Round 7b is the RTL of commit `a29736b` and the flow scripts of commit
 `fba2aa0` (`runs/route_round7.rst`): round 6's synthesis and placement,
 the tree, global route and detailed route of the flow after round 6, and
 the ECO stage of commit `fba2aa0`. The sign-off record
-(`runs/signoff.csv`) holds its figures. The table gives each target
+(`runs/signoff.csv`) holds its figures. `make signoff` from a clean clone
+(brought to commit `641815a` during its run) rebuilt round 7b byte for byte
+in 140 minutes and ended in SIGNOFF PASS with every layout check passing
+(`runs/route_round7.rst`). The table gives each target
 against its measured figure in round 7b and in round 6
 (`runs/route_round6.rst`), the round before.
 
@@ -98,8 +101,8 @@ the floorplan check rejects a bad database, and the four-state Icarus run.
 | `make results` | every result from committed files |
 
 Make `build/` a link to a folder outside the checkout (for example under
-`/var/cache`) to keep results between sessions. A full `make signoff` takes
-about three hours on 6 to 10 threads.
+`/var/cache`) to keep results between sessions. A full `make signoff` took
+140 minutes on the Makefile's thread counts (4, 6 and 8).
 
 ## Documents
 
