@@ -95,8 +95,9 @@ following table. Each held for the plan and is fixed in the specification.
                    it; a 1R1W macro does not define that read.         addresses the same word; the register-file model    boundaries share mask words, with egress
                                                                        returns X on such a read (6.1, 6.3).                stalls
    S4    serious   Two offset 50 um bump grids put VDD and VSS bumps   One 50 um bump array with VDD and VSS alternating   power grid script and the bump sources;
-                   35 um apart, so the IR sources assume twice the     in a checkerboard; straps and IR sources derived    IR with the first layout
-                   bumps that a 50 um pitch gives.                     from it (8.2).
+                   35 um apart, so the IR sources assume twice the     in a checkerboard; straps and IR sources derived    full sign-off of routing round 7b (IR 1.83%
+                   bumps that a 50 um pitch gives.                     from it (8.2).                                      in ``func``) and ``make check-ir`` in the
+                                                                                                                           test modes
    S5    serious   An ERROR answered in one cycle with HREADYOUT       A two-cycle ERROR, HRESP high with HREADYOUT low    bench ``test=registers``: pipelined
                    high breaks AHB-Lite; the manager cannot cancel     and then both high (interface, section 3).          transfers into a core reset, with the next
                    the transfer already in its address phase.                                                              transfer kept and cancelled

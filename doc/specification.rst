@@ -175,7 +175,10 @@ stay closed in reset as well (section 4.2). Outside these cases a memory's
 clock pin pulses only in cycles in which that port is accessed.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. ``s_axis_tready`` is low at once while ``rst_n`` is
+synchronizer on ``clk``. The core reset ends at the third rising edge of
+``clk`` after ``rst_n`` rises: two edges pass the synchronizer and the third
+clears each group's reset register. The clock gates that the reset holds
+open pass that third edge and no later one. ``s_axis_tready`` is low at once while ``rst_n`` is
 low, and stays low until the flow table has been cleared, 256 cycles after
 the synchronized release. A core reset alone empties the packet buffer and
 the descriptor queue, loses every stored frame, clears the flow table and

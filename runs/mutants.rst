@@ -239,3 +239,37 @@ with the macro clock check in the models:
 The survivors are 4, 21 and 92 of the table above and number 20, the shift
 copy of ``scan_clk`` into group 1's mux stuck at 0, which is survivor 19
 of that table under the draw's numbering for this RTL.
+
+Macro clock check at the third edge
+===================================
+
+The specification now gives the cycle at which the core reset ends: the
+third ``clk`` edge after ``rst_n`` rises, two at the synchronizer and one at
+each group's reset register (section 4.3). The bench's macro clock check
+had allowed edges up to the fourth, one more than the RTL forces, and now
+allows up to the third. On a copy of the RTL whose group reset registers
+hold the reset one cycle longer, the check with the fourth edge passed every
+run, and the check with the third fails at the first reset:
+
+.. code-block:: text
+
+   BENCH FAIL macro clock edge without an access at pan_mask_tb.dut.u_mask_store.g_bank[0].u_regfile.u_regfile.wclk (time 11111), 14 in all (run random, cycle 13, time 12000)
+
+On the design, the bench (17 of 17), the netlist runs (24 of 24), coverage
+and the mutant check pass with the third edge. The draw and its survivors
+are unchanged:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 142 s
+   note: survivor 4 (all): rtl/mask_window.sv:210: bit 29 of a constant inverted in 'if (rst) begin', in the logic of u_mask_window.final_data
+   note: survivor 20 (all): rtl/clock_mux.sv:21: u_clock_control.u_delay_group1.out stuck at 0 at pin B1 of u_clock_control.u_mux_group1.u_and_or
+   note: survivor 21 (all): rtl/flow_expand.sv:46: bit 2 of '3'd5 - odd_term[3:1]' inverted in '(odd_term[3:1] == 3'd0) ? 3'd0 : 3'd5 - odd_term[3:1]', in the logic of u_tracker_ring.u_flow_expand.leaf_odd
+   note: survivor 92 (control): rtl/mask_store.sv:232: u_mask_store.pop_queue inverted in 'pop_queue & (queue_used == (QW+1)'(1))', in the logic of u_mask_store.merge_first
+
+Survivor 20 stays out of reach of the bench. The sign-off command notes
+that no run toggles ``scan_clk``. In the RTL, a ``scan_clk`` pulse in shift
+is a functional edge of every group, 400 ps apart, so paths between groups
+race and no value can be expected of the RTL. On a netlist it shifts the
+chains. The netlist's scan simulation (``make scan-sim``) pulses the shift
+clock of every group and unloads every chain.

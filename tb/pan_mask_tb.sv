@@ -363,12 +363,13 @@ module pan_mask_tb;
   // ---------------------------------------------------------------------------
 
   // A macro clock pin may pulse only with its access enable high, or while
-  // the core reset forces the gates open. That reset ends at the latest at the
-  // fourth clk edge after rst_n rises (two synchronizer stages, the group's
-  // reset register and one cycle of synchronous reset). With test_mode high
-  // the gates stay closed, in a reset too. The macro models count the other
-  // edges while idle_check is set.
-  localparam int RESET_TAIL_EDGES = 4;
+  // the core reset forces the gates open. That reset ends at the third clk
+  // edge after rst_n rises (two synchronizer stages and the group's reset
+  // register, specification section 4.3), so a gate that the reset holds open
+  // passes that edge and no later one. With test_mode high the gates stay
+  // closed, in a reset too. The macro models count the other edges while
+  // idle_check is set.
+  localparam int RESET_TAIL_EDGES = 3;
 
   int release_edges = 0;
 

@@ -137,11 +137,13 @@ ECO stage's own session read a setup WNS of -857.65 ps after its shift
 rounds where a fresh session read 0.00 ps; the cause was not found, and the
 stage takes its closing figures from a fresh session.
 
-Weaknesses of the bench, found by reasoning and not by a failing run: the
-macro clock check takes a core reset to end at the fourth `clk` edge after
-`rst_n` rises (`tb/README.rst`), one edge later than the RTL needs, so a
-stray macro clock edge in that last reset cycle would pass; and the `carry`
-run's held-write triples, which catch mutant 101, hold their case only
-while the pipeline leaves no idle cycle between the first packet's last
-beat and the third packet's second beat (`runs/mutants.rst`), so a change
-of the pipeline's latency could take the case away unseen.
+A weakness of the bench, found by reasoning and not by a failing run: the
+`carry` run's held-write triples, which catch mutant 101, hold their case
+only while the pipeline leaves no idle cycle between the first packet's
+last beat and the third packet's second beat (`runs/mutants.rst`), so a
+change of the pipeline's latency could take the case away unseen. The
+macro clock check, which had allowed one edge more than the core reset
+forces, now ends at the third `clk` edge after `rst_n` rises, as the
+specification gives (section 4.3), and was seen to fail on a reset held one
+cycle longer. The mutant survivors (4, 20, 21 and 92) and why no bench run
+reaches them are listed in `runs/mutants.rst`.
