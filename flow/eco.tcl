@@ -203,14 +203,16 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$count == 0} break
 }
 file delete $shift_db
+
+# A pin query after a swap leaves this session's WNS and TNS stale: OpenSTA
+# then counts some endpoints' slack as minus their arrival (-857.65 ps here
+# where the paths met). Timing is rebuilt before the figures are read.
+sta::arrivals_invalid
 report_worst_slack -min
 report_wns
 
 # The wires are unchanged, so the extraction still holds. The closing
-# figures come from a session of its own on the written database: in the
-# first run of the shift rounds, this session's incremental timing read a
-# setup WNS of -857.65 ps at the end, where a fresh session on the same
-# database and parasitics read 0.00 ps.
+# figures come from a session of its own on the written database.
 write_stage
 exec env FLOW_INPUT=$::env(FLOW_OUTPUT) FLOW_SPEF=$spef \
   openroad -threads 4 -exit -no_init flow/eco_report.tcl >@ stdout 2>@ stderr

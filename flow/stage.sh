@@ -19,13 +19,17 @@ done
 shift
 
 # Hash of every input's content and of the command line
+# Paths in the checkout count from its top, so that a clone in another
+# folder finds its stages up to date.
+command_line="$*"
+command_line=${command_line//"$PWD/"/}
 digest=$(
   for input in "${inputs[@]}"; do
     [ -f "$input" ] || { echo "stage.sh: missing input $input" >&2; exit 3; }
     printf '%s ' "$input"
     sha1sum < "$input"
   done
-  printf '%s\n' "$*"
+  printf '%s\n' "$command_line"
 )
 digest=$(printf '%s' "$digest" | sha1sum | cut -d' ' -f1)
 

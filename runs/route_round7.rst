@@ -201,3 +201,42 @@ The lock check had nothing to compare in that clone, whose parent folder
 holds no lock. The ECO stage's own session read the same -857.65 ps after
 its shift rounds there, so that reading repeats exactly at fixed thread
 counts.
+
+The ECO session's setup reading
+===============================
+
+The -857.65 ps is an OpenSTA fault in incremental timing. Three steps in one
+session produce it: a cell swap, a query of one pin's ``slack_max``, then
+``report_wns`` or ``report_tns``. The last step counts some endpoints'
+slack as minus their arrival, as if the required time were zero, and keeps
+the figure. The shift rounds run in that order (their swaps, the next
+round's slack queries, the closing ``report_wns``). The functional rounds
+don't, so their figures are sound. The tool's own trace on a single swap of
+a synchronizer flop shows it on the scan-enable pins that share the
+swapped flop's net:
+
+.. code-block:: text
+
+   tns: tns+ -728.295 u_core_registers.core_rdata[2]$_SDFFCE_PN0P_/SE
+   tns: tns+ -436.172 u_core_registers.core_rdata[2]$_SDFFCE_PN0P_/SE
+
+The path to that pin reads 728.30 ps of arrival against 1,150.66 ps
+required at SS (422.37 ps of slack). In that reproduction ``report_wns``
+read -7.54 ps after the swap alone, -728.30 ps after the swap and one pin
+query, and -7.54 ps again once ``sta::arrivals_invalid`` had rebuilt the
+arrivals. The cells that the shift rounds chose were checked by name
+against the database and are the intended ones. Their paths in the stage's
+session match a fresh session's.
+
+The ECO stage now rebuilds the arrivals before its closing figures, and
+reads ``wns max 0.00`` and ``worst slack min 4.77``. It still takes the
+closing figures from a fresh session as an independent reading. Run again
+on round 7b's routed database, it wrote a database identical byte for byte
+to round 7b's (``14_eco.odb``, and so the final database, DEF, netlist and
+GDS), so the sign-off of round 7b stands.
+
+The same run found that a stage's hash held the checkout's absolute path in
+the synthesis command, so a clone in another folder redid every stage. The
+stage script now counts paths in the checkout from its top. Synthesis ran
+once more under the new hash, gave an identical netlist, and every stage
+from placement to detailed routing was then found up to date.

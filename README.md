@@ -132,10 +132,14 @@ checks:
 Margins that round 7b leaves are thin: setup at SS keeps 1.4 ps (a
 memory's read data into its BIST compare register), the capture mode's
 worst input path 4.6 ps, and group 3's tree 12 ps of its 80 ps window at
-SS, mended by threshold voltage rather than by the tree's topology. The
-ECO stage's own session read a setup WNS of -857.65 ps after its shift
-rounds where a fresh session read 0.00 ps; the cause was not found, and the
-stage takes its closing figures from a fresh session.
+SS, mended by threshold voltage rather than by the tree's topology.
+
+The ECO stage's own session had read a setup WNS of -857.65 ps after its
+shift rounds, where a fresh session read 0.00 ps. The cause is a fault of
+OpenSTA's incremental timing, which after a cell swap and a pin's slack
+query counts some endpoints' slack as minus their arrival. The stage now
+rebuilds the arrivals before it reads its figures, and the database it
+writes is unchanged byte for byte (`runs/route_round7.rst`).
 
 A weakness of the bench, found by reasoning and not by a failing run: the
 `carry` run's held-write triples, which catch mutant 101, hold their case
