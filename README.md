@@ -33,7 +33,10 @@ the ECO stage of commit `fba2aa0`. The sign-off record
 (`runs/signoff.csv`) holds its figures. `make signoff` from a clean clone
 (brought to commit `641815a` during its run) rebuilt round 7b byte for byte
 in 140 minutes and ended in SIGNOFF PASS with every layout check passing
-(`runs/route_round7.rst`). The table gives each target
+(`runs/route_round7.rst`). The full sign-off was run again at commit
+`052fc16`, with the bench's tightened macro clock check, and passed with
+the same figures. The ECO stage of commit `6179fd2` rebuilt the same
+database byte for byte. The table gives each target
 against its measured figure in round 7b and in round 6
 (`runs/route_round6.rst`), the round before.
 
