@@ -72,7 +72,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L 
 # to 59 ps after the group's mean at SS. A branch of more than 16 leaf
 # buffers whose driver stands over 25 um from their centre is split between
 # two buffers of its master, each at the centre of its half of the leaves
-# and both on the driver's input net.
+# and both on the driver's input net. Splitting every branch of 8 leaves or
+# more with its driver over 25 um away, seven in all, widened group 3's
+# spread at this stage from 36.5 to 46.0 ps at SS in a trial on round 8's
+# placement, so the rule keeps to the widest branches.
 set split_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -171,6 +174,48 @@ foreach inst [$block getInsts] {
   incr spares_moved
 }
 puts "FLOW: $spares_moved spare flops moved to a leaf buffer"
+
+# Far flops
+# The builder can cluster a flop with leaves far from it. In round 8 a
+# length-queue flop stood 43.7 um from its leaf buffer, and its clock pin
+# read 63.7 ps of slew at TT at sign-off against the limit of 60 ps. A flop
+# more than 25 um from its leaf buffer, on a group's tree, moves to the
+# nearest leaf buffer of that group when one is at least 10 um nearer.
+# Spare flops are left where the step above put them.
+set far_limit [expr {25 * [$block getDbUnitsPerMicron]}]
+set far_gain  [expr {10 * [$block getDbUnitsPerMicron]}]
+set far_moved 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_leaf* [$leaf getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  if {$distance <= $far_limit} continue
+  set group [tree_group $net]
+  if {$group eq "" || ![dict exists $leaves $group]} continue
+  set nearest $leaf
+  set nearest_distance $distance
+  foreach candidate [dict get $leaves $group] {
+    lassign [$candidate getLocation] candidate_x candidate_y
+    set candidate_distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$candidate_distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $candidate_distance
+    }
+  }
+  if {$distance - $nearest_distance < $far_gain} continue
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  puts [format "FLOW: flop %s from leaf %s (%.1f um) to leaf %s (%.1f um) of group %d" [$inst getName] \
+    [$leaf getName] [um $distance] [$nearest getName] [um $nearest_distance] $group]
+  incr far_moved
+}
+puts "FLOW: $far_moved far flops moved to a nearer leaf buffer"
 
 # Memory gate branches
 # Hung on the nearest leaf, a memory's gate and drive buffer came on top of

@@ -145,15 +145,25 @@ report_check_types -max_slew -violators
 # corner keeps a margin for the coupling that sign-off adds and this session
 # does not see, and for the 4 to 6 ps that a block's hold loses in flat
 # timing at the top.
+#
+# The 25 ps guard is read before the round's swaps. In round 8 two flops
+# launching setup paths with some 25 ps to spare went from LVT to RVT for
+# hold, 20 ps more clock-to-output at SS each, and sign-off read +3.7 ps on
+# the mask write into register file bank 2 and +8.5 ps into the mask
+# window (+13.5 ps in this session before the hold rounds). So once a
+# round's swaps are made, timing is updated, and any swapped cell whose
+# output then reads under the setup threshold goes back to its flavour and
+# is not chosen again.
 set slower {SL L L R}
 set hold_target 10.0
+set refused {}
 
 # One cell of each failing path, the one with the most setup slack above
 # 25 ps, is swapped to its next slower flavour. A path is its list of cells
 # from the capturing flop back to the launching flop; the capturing flop
 # stays a candidate, since its flavour sets its hold time.
 proc slow_cells {failing} {
-  global slower
+  global slower refused setup_threshold
   set swaps {}
   foreach cells $failing {
     set best ""
@@ -161,13 +171,14 @@ proc slow_cells {failing} {
     foreach cell $cells {
       set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [regexp {^(clkbuf|clkload|delaybuf|cts)} [$inst getName]]} continue
+      if {[dict exists $refused [$inst getName]]} continue
       if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} continue
       set slack 1e9
       foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
         set slack [expr {min($slack, [get_property $pin slack_max])}]
       }
       if {$slack > $best_slack} {
-        set best [list $inst [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $slower $flavour]]]
+        set best [list $inst [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $slower $flavour]] $cell]
         set best_slack $slack
       }
     }
@@ -175,11 +186,31 @@ proc slow_cells {failing} {
       lappend swaps $best
     }
   }
+  set previous {}
   foreach swap $swaps {
     lassign $swap inst master
+    lappend previous [$inst getMaster]
     $inst swapMaster $master
   }
-  return [llength $swaps]
+
+  # Setup guard on the round's swaps together
+  sta::arrivals_invalid
+  set undone 0
+  foreach swap $swaps old $previous {
+    lassign $swap inst master cell
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {$slack < $setup_threshold} {
+      $inst swapMaster $old
+      dict set refused [$inst getName] 1
+      incr undone
+      puts [format "FLOW: %s back to %s, setup %.1f ps after the round" [$inst getName] [$old getName] $slack]
+    }
+  }
+  if {$undone} { sta::arrivals_invalid }
+  return [list [expr {[llength $swaps] - $undone}] $undone]
 }
 
 for {set round 1} {$round <= 6} {incr round} {
@@ -193,11 +224,11 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     lappend failing $cells
   }
-  set count [slow_cells $failing]
-  puts "FLOW: hold round $round, [llength $failing] endpoints under $hold_target ps, $count cells slowed"
+  lassign [slow_cells $failing] count undone
+  puts "FLOW: hold round $round, [llength $failing] endpoints under $hold_target ps, $count cells slowed, $undone put back"
   report_worst_slack -min
   report_wns
-  if {$count == 0} break
+  if {$count + $undone == 0} break
 }
 
 # Hold of chain hops in shift mode
@@ -228,9 +259,9 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend failing $cells
   }
   close $in
-  set count [slow_cells $failing]
-  puts "FLOW: shift hold round $round, [llength $failing] endpoints under $hold_target ps, $count cells slowed"
-  if {$count == 0} break
+  lassign [slow_cells $failing] count undone
+  puts "FLOW: shift hold round $round, [llength $failing] endpoints under $hold_target ps, $count cells slowed, $undone put back"
+  if {$count + $undone == 0} break
 }
 file delete $shift_db
 

@@ -120,6 +120,30 @@ dict for {pin endpoint} $delayed {
   incr index
 }
 puts "FLOW: $index delay cells on the launching side of memory data pins"
+
+# Chain hop hold
+# A chain hop runs from a flop's output straight into the next flop's scan
+# input, often below the same leaf buffer, and its launching flop also
+# starts functional paths. After routing, the threshold ECO speeds such
+# flops for setup and can only slow cells with setup to spare, so in round 8
+# two hops kept 9.2 and 9.7 ps at FF, under the release's 10 ps. A scan
+# input whose hold in this session is under 15 ps, 5 ps above the hold
+# margin as for the memory pins, gets a delay cell at the pin, where only
+# the hop passes. The pins are read out before any insertion.
+estimate_parasitics -global_routing
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SI"]
+set hops {}
+foreach path_end [find_timing_paths -path_delay min -to $scan_inputs -slack_max 15.0 \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+  lappend hops [$path_end pin]
+}
+set index 0
+foreach pin $hops {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name hold_chain_$index -net_name hold_chain_${index}_net
+  incr index
+}
+puts "FLOW: $index delay cells at scan inputs under 15 ps of hold"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

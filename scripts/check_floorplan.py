@@ -29,8 +29,8 @@ ASYNC_FLOPS = ("DFFASRHQN",)  # no scan twin: the reset synchronizer's flops
 WEST_PORTS = re.compile(r"^(clk|rst_n|hclk|hresetn|s_ahb_.*|scan_.*|test_mode|mbist_.*)$")
 
 # Hold repair in OpenROAD names each buffer it inserts hold<N>, and the
-# global-route stage its launching-side delay cells hold_launch_<N>
-HOLD_BUFFER = re.compile(r"^hold(\d+|_launch_\d+)$")
+# global-route stage its delay cells hold_launch_<N> and hold_chain_<N>
+HOLD_BUFFER = re.compile(r"^hold(\d+|_launch_\d+|_chain_\d+)$")
 
 results = []
 
