@@ -184,6 +184,7 @@ module xcheck_tb;
   task send_frame(input [8:0] flow);
     integer at;
     integer i;
+    integer waits;
     begin
       for (at = 0; at < frame_length; at = at + 16) begin
         @(negedge clk);
@@ -193,7 +194,17 @@ module xcheck_tb;
         s_axis_tlast = at + 16 >= frame_length;
         s_axis_tvalid = 1'b1;
         @(posedge clk);
-        while (s_axis_tready !== 1'b1) @(posedge clk);
+        waits = 0;
+        while (s_axis_tready !== 1'b1 && waits < 2000) begin
+          waits = waits + 1;
+          @(posedge clk);
+        end
+        // A beat that is never taken ends the run here, because the 200 us
+        // watchdog is hours of run time away on the final netlist
+        if (waits >= 2000) begin
+          $display("XCHECK FAIL s_axis_tready not high for 2000 cycles at %t", $realtime);
+          $finish;
+        end
       end
       @(negedge clk);
       s_axis_tvalid = 1'b0;

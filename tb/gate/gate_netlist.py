@@ -544,9 +544,19 @@ def embed_delays(netlist, cells, arcs, wires):
     input pin of a combinational cell gets its wire delay plus its arc
     delay, by the arc's sense, and each output of a sequential cell gets its
     clock arc, so that sampling stays at the clock pin's own time.
+
+    A slow input edge can give a cell arc a negative delay that outweighs
+    its wire. Such a total is set to zero, because Icarus never lands a
+    transition with a negative delay and the delayed net would keep its
+    old value, or stay unknown, from then on.
     """
-    counts = {"inputs": 0, "outputs": 0}
+    counts = {"inputs": 0, "outputs": 0, "negative": 0}
     used = set(netlist.wires)
+
+    def not_negative(rise, fall):
+        if min(rise, fall) < 0.0:
+            counts["negative"] += 1
+        return max(rise, 0.0), max(fall, 0.0)
 
     def delayed_net(net):
         base = re.sub(r"[^A-Za-z0-9_]", "_", net) + "_d"
@@ -592,6 +602,7 @@ def embed_delays(netlist, cells, arcs, wires):
                     else:
                         worst = max(arc_rise, arc_fall)
                         rise, fall = rise + worst, fall + worst
+                rise, fall = not_negative(rise, fall)
                 if max(rise, fall) < 0.5:
                     continue
                 name = delayed_net(net)
@@ -611,6 +622,7 @@ def embed_delays(netlist, cells, arcs, wires):
                 inner = delayed_net(net)
                 rise = arc[0] if arc[0] is not None else arc[1]
                 fall = arc[1] if arc[1] is not None else arc[0]
+                rise, fall = not_negative(rise, fall)
                 netlist.assigns.append((net, inner, rise / 1000.0, fall / 1000.0))
                 bits[0] = inner
                 counts["outputs"] += 1
@@ -713,7 +725,8 @@ def main():
             annotated = sum(1 for instance in netlist.instances if instance.name in arcs)
             counts = embed_delays(netlist, cells, arcs, wires)
             summary += (f", {annotated} with SDF arcs, {len(wires)} wire delays, {counts['inputs']} input and "
-                        f"{counts['outputs']} output delays as assigns ({args.delay})")
+                        f"{counts['outputs']} output delays as assigns ({args.delay}), "
+                        f"{counts['negative']} negative delays set to zero")
         write_netlist(netlist, os.path.join(args.out_dir, "netlist.v"))
         with open(os.path.join(args.out_dir, "names.json"), "w") as handle:
             json.dump(instance_names, handle)
