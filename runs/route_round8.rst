@@ -195,16 +195,30 @@ The four-state run of the final netlist with SDF delays failed. It showed
 ``m_axis_tvalid``, ``m_axis_tlast`` and ``s_axis_tready`` unknown from
 275.5 ns on, slowed to a crawl and stopped at its 20 minute time-out, where
 release 1.0's netlist passed in 53 s. The sign-off's own gate-level runs of
-the same netlist (``gatesim``, 24 of 24, without delays) passed. A run of the
-same netlist with every spare instance taken out was still running after 6
-minutes as well, so the spare cells do not explain it alone. The cause was
-not found in this round.
+the same netlist (``gatesim``, 24 of 24, without delays) passed.
 
 .. code-block:: text
 
    XCHECK unknown m_axis_tlast at     275.5 ns
    XCHECK unknown m_axis_tkeep of a valid beat at     275.5 ns
    XCHECK unknown m_axis_tvalid at     276.3 ns
+
+The cause, found after the round, lay in the netlist preparation and not in
+the layout. Round 8's TT SDF gives the ``IOPATH A Y`` fall of one NAND2
+(``_074802_``) -1.77 ps, more than its 1.21 ps wire, and
+``tb/gate/gate_netlist.py`` wrote that total as an assign with a negative
+rise delay. Icarus never lands such a transition, so the delayed copy of
+the net stayed unknown from reset. A length-queue read select captured the
+unknown at 263.2 ns, and it reached the egress outputs at 275.5 ns. The
+run was not stuck in a loop: the bench waited on ``s_axis_tready``, which
+stayed unknown, and simulated time advanced at 20 to 40 ns a second. The
+spare cells, timing checks, clock nets and memory models were each ruled
+out on the same trace. Release 1.0's SDF has no negative arc delay. The
+preparation now sets a negative total to zero and counts it, and the bench
+ends a beat that is not taken within 2,000 cycles (commit ``36e8133``).
+``scripts/gate_xcheck.sh`` then passed on round 8's netlist in 56 s with
+one delay set to zero, and still failed on the netlist with the output
+valid cut.
 
 ``make spare-table`` wrote 696 spare cells in 58 sets into
 ``build/spares/spare_cells.tsv``. The sign-off's DRC passed on round 8's
