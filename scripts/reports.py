@@ -286,7 +286,7 @@ def read_hold_log(mode, corner, returncode, log_path):
 
 def read_floorplan_log(log_path):
     text = open(log_path).read()
-    match = re.search(r"^(PASS|FAIL)  hold buffers\s+(\d+) buffers named hold<N>, (\d+) um2 = ([\d.]+)% of (\d+) um2",
+    match = re.search(r"^(PASS|FAIL)  hold buffers\s+(\d+) hold buffers and delay cells, (\d+) um2 = ([\d.]+)% of (\d+) um2",
                       text, re.MULTILINE)
     if not match:
         fail(f"hold buffers: no hold-buffer line in {log_path}")
@@ -512,7 +512,7 @@ def main():
                 ok = hold_buffers["share_pct"] < HOLD_BUFFER_LIMIT_PCT
                 lines += [
                     "Hold buffers (as scripts/check_floorplan.py counts them)",
-                    f"  {hold_buffers['count']} buffers named hold<N>, {hold_buffers['area_um2']:.0f} um2 ="
+                    f"  {hold_buffers['count']} hold buffers and delay cells, {hold_buffers['area_um2']:.0f} um2 ="
                     f" {hold_buffers['share_pct']:.2f}% of {hold_buffers['cell_area_um2']:.0f} um2 cell area"
                     f"   {verdict(ok)} (under {HOLD_BUFFER_LIMIT_PCT:.0f}%)",
                     "",
