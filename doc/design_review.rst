@@ -113,30 +113,30 @@ The plan for release 1.1 (specification and implementation plan, section 10)
 was read against the requirements and the records of release 1.0, through
 ordinary operation, limits, mode changes and the budgets. The serious
 findings are listed in the following table with the fix taken in the plan
-and the run of routing round 8 that covers each.
+and the run of release 1.1's layout, routing round 9, that covers each.
 
 .. table:: Findings of the release 1.1 review
 
    ====  ========  ==================================================  ==================================================  ============================================
    #     Severity  Failing case                                        Fix                                                 Cover
    ====  ========  ==================================================  ==================================================  ============================================
-   T1    serious   A delay cell on every mask register-file data pin   Only memory data pins under 15 ps of hold at        full sign-off of round 8: hold at FF and
+   T1    serious   A delay cell on every mask register-file data pin   Only memory data pins under 15 ps of hold at        full sign-off of round 9: hold at FF and
                    costs the write its setup (20 ps to spare, 30 to    global route get a delay cell, on the launching     setup at SS in ``func`` and ``mbist``; the
                    40 ps a buffer at SS), and the flow strips hold     side of their worst path where the pin has 50 ps    mask write path's slack in
-                   buffers on paths with under 20 ps of setup.         of setup to spare (``flow/global_route.tcl``).      ``runs/route_round8.rst``
+                   buffers on paths with under 20 ps of setup.         of setup to spare (``flow/global_route.tcl``).      ``runs/route_round9.rst``
    T2    serious   A shift hold margin changes nothing: no stage       Each group-0 chain opens with a segment of AHB      full sign-off hold at FF in ``shift``; the
                    before routing times ``shift``, the ECO swaps Vt    flops fed from ``scan_in``, and the stitching       stage's count of hops into the AHB tree (0)
                    only, and both flops of the 11 hops from group 0's  stage fails if any hop runs from a core tree into   and the hand-off hold report's hops between
                    core tree into the AHB tree are already RVT.        the AHB tree (``flow/stitch.tcl``).                 trees
    T3    serious   Spare scan flops with tied clocks fail the          Spares carry the prefix ``spare_``, are added       ``make check-chains-final``, ``make check-
-                   stitching count, the chain check and the IR         after stitching, and their flops hang on the        ir`` and the scan simulation on round 8;
+                   stitching count, the chain check and the IR         after stitching, and their flops hang on the        ir`` and the scan simulation on round 9;
                    script, so ``make signoff`` fails.                  nearest leaf of their group's tree. The chain       ``make spare-table`` and ``make spare-table-
-                                                                       check and the scan patterns leave tied spare flops  fault``
+                                                                       check and the scan patterns leave tied spare flops  fault`` on round 9
                                                                        out with that reason.
    T4    serious   Denser M5 to M7 straps do not reach 2.5% on VDD in  The drop was traced layer by layer: M8 carries the  ``make ir-placed`` on the tree stage's
                    ``capture``, since the VDD bump at the notch        largest share, and a memory halo that met the row   database; ``make check-ir`` in every mode
                    corner is lost and the worst node is 47 um from a   ends cost 108 via stacks. A second VDD strap a      and the sign-off ``ir`` in ``func`` on round
-                   VDD bump.                                           repeat on M8 and M9 and a 1.8 um halo.              8
+                   VDD bump.                                           repeat on M8 and M9 and a 1.8 um halo.              9
    T5    serious   Derates set in the model session do nothing, and a  ``flow/views_derate.py`` moves every table of the   ``make check-views`` (each boundary slack of
                    top that derates the models as the notes asked      models by the difference between the arc timed      a model no more than 8 ps above the derated
                    would derate twice once they are derated.           with and without the sign-off's derates. The        block's) and ``make check-views-fault`` with

@@ -13,8 +13,11 @@ pan_mask integration notes
 port's MAC and PCS, which fill the north-east notch of its L-shaped outline,
 and feeds the switch core from its south edge. Ports, timing and registers
 are given in the interface specification, and the function in the
-specification. These notes describe release 1.0, the routed and signed-off
-layout of round 7c (``runs/eco_margins.rst``).
+specification. These notes describe the layout that the repository
+builds, routing round 9 (``runs/route_round9.rst``) for release 1.1,
+which passes the sign-off but is not yet released (see the README).
+Release 1.0, round 7c, is the released layout, and its notes are those of
+the tree of commit ``27714f7``.
 
 2. Outline
 ==========
@@ -63,12 +66,13 @@ bit order, and the exact positions are in the LEF.
 =========================
 
 The block routes signals on M1 to M7, and its supply grid uses M1, M2 and
-M5 to M9. The top
-level must not route anything over the L on M1 to M7, and nothing but the
-supply on M8 and M9. The LEF says the same: M1 to M7 are obstructed over the
-whole L, and M8 and M9 over the L less the supply pins. The supply pins are
-the block's M8 and M9 straps (14 each of VDD and 13 each of VSS), which lie
-under the bump pads described in section 7.
+M5 to M9. The top level must not route anything over the L on M1 to M7,
+and nothing but the supply on M8 and M9. The LEF says the same: M1 to M7
+are obstructed over the whole L, and M8 and M9 over the L less the supply
+pins. The supply pins are the block's M8 and M9 straps, 27 of VDD and 13 of
+VSS on each layer. Of the VDD straps, 14 lie under the bump pads described
+in section 7, and 13 run midway between a VSS strap and the next pair,
+where they carry VDD to cells far from a VDD bump.
 
 5. Views
 ========
@@ -100,13 +104,19 @@ Each timing model was written in a session with one corner loaded, from the
 mode's constraints without ``set_driving_cell``. Each model has a twin for
 min analysis, since the tool writes only the latest clock-to-output arrival
 and a hold check at the top needs the earliest. The top reads the pair with
-``read_liberty -max`` and ``read_liberty -min``. The release 1.0 models
-hold no on-chip variation, so the top must apply its own derates (5% late
-and early, as the block's sign-off does) to the block's arcs. Models
-written by the current flow, for release 1.1, already carry the sign-off's
-derates (``flow/views_derate.py``) and must not be derated again. Without them a model reads up to
-63 ps more setup slack at SS than the block's sign-off (ingress input:
-75.8 ps against 12.7 ps).
+``read_liberty -max`` and ``read_liberty -min``.
+
+The models carry the block's on-chip variation, so the top must not derate
+the block's arcs again. ``write_timing_model`` sets derates aside, so
+``flow/views_derate.py`` puts the sign-off's into each model after it is
+written: 5% late and early on cells and wires, and 10% on the arcs through
+a memory, whose views are typical only. Release 1.0's models held no
+variation and read up to 63 ps more setup slack at SS than the block's
+sign-off (ingress input: 75.8 ps against 12.7 ps). ``make check-views``
+compares every boundary slack of each model with a derated session of the
+block and allows no model more than 8 ps of slack over it, the largest
+error that the models' scalar checks and load tables gave against the
+block's own paths.
 
 The platform's extraction rules hold one process corner, so one SPEF serves
 SS, TT and FF, and each corner's name links to it. The flattened
@@ -125,14 +135,14 @@ final views.
    ============  ============  ===========  ===========
    Model         Clock         Earliest     Latest
    ============  ============  ===========  ===========
-   ``func`` SS   ``clk``       276 ps       382 ps
+   ``func`` SS   ``clk``       278 ps       379 ps
    ``func`` SS   ``hclk``      90 ps        100 ps
-   ``func`` TT   ``clk``       210 ps       302 ps
+   ``func`` TT   ``clk``       210 ps       303 ps
    ``func`` TT   ``hclk``      66 ps        74 ps
-   ``func`` FF   ``clk``       170 ps       258 ps
-   ``func`` FF   ``hclk``      53 ps        59 ps
-   ``shift`` SS  ``scan_clk``  295 ps       2,136 ps
-   ``shift`` FF  ``scan_clk``  160 ps       1,097 ps
+   ``func`` FF   ``clk``       171 ps       260 ps
+   ``func`` FF   ``hclk``      52 ps        59 ps
+   ``shift`` SS  ``scan_clk``  329 ps       2,137 ps
+   ``shift`` FF  ``scan_clk``  180 ps       1,096 ps
    ============  ============  ===========  ===========
 
 The block was signed off with the port budgets of the interface
@@ -141,7 +151,7 @@ egress and 1.0 ns on AHB, each counted from the mean arrival of its clock
 at the block's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a
 4 fF load. ``make check-views`` times each model on a one-instance top with
 the same budgets and compares the boundary slack with the block's own
-timing at the clock pin (within 8 ps, largest difference 5.9 ps) and with
+timing at the clock pin (within 8 ps, largest difference 7.1 ps) and with
 the sign-off's. In ``shift``, the model's arcs are against ``scan_clk`` and
 carry the 400 ps stagger of each group's delay line.
 
@@ -161,28 +171,49 @@ used, and ``scripts/bumps.py`` writes them.
 The IR limit is 3% a rail at 1.25 times each mode's peak power. The block's
 own drop, from ideal bumps to its cells, is given in the following table
 for each mode. The drop from the supply to the bumps adds to it, so the top
-level's share of the 3% is what is left: 0.2 points in ``capture``.
+level's share of the 3% is what is left: 0.59 points in ``capture``.
 
 .. table:: Static IR drop of the block at 1.25 times peak power
 
    ===========  ==========  ==========  ==========  ==============
    Mode         Power       VDD         VSS         Left for the top
    ===========  ==========  ==========  ==========  ==============
-   ``func``     86.1 mW     2.28%       2.28%       0.72%
-   ``capture``  80.3 mW     2.78%       2.36%       0.22%
-   ``mbist``    70.5 mW     2.47%       2.03%       0.53%
-   ``shift``    15.9 mW     0.53%       0.44%       2.47%
+   ``func``     86.6 mW     2.31%       2.31%       0.69%
+   ``capture``  82.0 mW     1.49%       2.41%       0.59%
+   ``mbist``    71.0 mW     1.63%       2.06%       0.94%
+   ``shift``    16.2 mW     0.29%       0.45%       2.55%
    ===========  ==========  ==========  ==========  ==============
 
-The ``func`` figure is the sign-off's drop at the workload's power (68.8 mW,
-1.83%) scaled by 1.25, since static drop is linear in the currents. The
+The ``func`` figure is the sign-off's drop at the workload's power (69.3 mW,
+1.85%) scaled by 1.25, since static drop is linear in the currents. The
 test modes are the project's own IR script at 1.25 times their peak. Power
 of the memories is the specification's figure (2.8 mW for each 256x128 and
 1.2 mW for each 128x64 macro at full access), so every power and IR figure
 that includes them is an estimate. ``make handoff-reports`` writes the
 reports with the worst region of each rail.
 
-8. Clocks and resets
+8. Spare cells
+==============
+
+The block holds 58 sets of spare cells for a later change in metal only,
+696 cells in all, about 1% of the cells. Each set has two inverters, two
+buffers, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an AO22 to serve as
+a 2:1 mux, a scan flop and the tie cell that holds their inputs low. The
+cells are LVT, since a metal-only change cannot swap a threshold later.
+The sets stand on a grid of 29 um over the L, with extra sets where the grid
+left logic further away, so that every cell of the logic has a set within
+20 um.
+
+Every spare cell's name begins with ``spare_``. The spare flops are clocked
+from the nearest leaf buffer of their shift group's tree, with their data,
+scan input and scan enable tied low, so they take no part in the chains,
+the scan patterns or the scan simulation. ``make spare-table`` writes the
+table of every spare cell (name, cell, location in um, shift group) from
+the final database into ``build/spares/spare_cells.tsv``, and fails on a
+database whose spares are missing, unplaced, or have an input or clock
+that is not tied or connected.
+
+9. Clocks and resets
 ====================
 
 ``clk`` (888.9 ps), ``hclk`` (2.0 ns) and ``scan_clk`` (5.0 ns) are
@@ -197,14 +228,14 @@ synchronously to ``hclk`` and stay low for at least 2 ``hclk`` cycles. After
 260 cycles after the release. The first frame after a core reset is dropped
 up to and including its TLAST if the reset cut it.
 
-9. Bring-up
-===========
+10. Bring-up
+============
 
 After both resets ``CONTROL.MASK_ENABLE`` is set and the block masks. No
 register needs writing. The counters can be read at any time the core is
 out of reset, and ``COMMAND`` bit 0 clears them.
 
-10. Test
+11. Test
 ========
 
 Scan uses 16 chains in four shift groups, with the groups' shift clocks 400
@@ -219,7 +250,7 @@ waits for ``mbist_done`` (about 2,600 ``clk`` cycles) and then reads
 ``mbist_fail``, which holds until ``mbist_en`` falls. BIST overwrites the
 packet buffer, so ``rst_n`` must be applied before traffic.
 
-11. Not checked
+12. Not checked
 ===============
 
 The following were not checked, and the top should plan for them:
@@ -237,4 +268,4 @@ The following were not checked, and the top should plan for them:
   pins and extracted no device.
 - Flat timing of the block inside the top was not run. Hold in flat timing
   can differ from the block's own by a few ps, against the block's hold
-  margins of 5.4 ps in ``shift`` and 8.1 ps in ``func`` at FF.
+  margins of 10.5 ps in ``shift`` and 10.2 ps in ``func`` at FF.

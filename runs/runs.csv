@@ -27,3 +27,4 @@ route_round7a,signoff,60182,233.82,1.37,0.00,-2.65,0,0,8560,52.2,runs/route_roun
 route_round7b,signoff,60182,233.82,1.37,0.00,4.85,0,0,8560,52.2,runs/route_round7.rst
 route_round7c,signoff,60182,233.82,10.93,0.00,5.42,0,0,8560,52.2,runs/eco_margins.rst
 route_round8,signoff,60171,233.82,3.68,0.00,9.20,0,0,8663,52.5,runs/route_round8.rst
+route_round9,signoff,60171,233.82,15.02,0.00,10.25,0,0,8787,52.8,runs/route_round9.rst

@@ -9,64 +9,63 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/route_round8.png" width="320" alt="Routed layout">
+<img src="runs/route_round9.png" width="320" alt="Routed layout">
 
-The picture is the routed layout of round 8 (standard cells blue, macros
+The picture is the routed layout of round 9 (standard cells blue, macros
 orange, pins red, fill left out) on the L-shaped outline; the port's MAC and
 PCS fill the north-east notch. The small isolated cells are the spare-cell
 sets.
 
 ## Release status
 
-Release 1.0 (routing round 7c, commit `27714f7`) is the signed-off
-release. `make signoff` from a clean clone rebuilt it and gave **SIGNOFF
-PASS** in `func`, `shift`, `capture` and `mbist` at SS, TT and FF, and
-`signoff run --release` passed (`runs/handoff.rst`).
+Release 1.0 (routing round 7c, commit `27714f7`) is the signed-off and
+released layout. `make signoff` from a clean clone rebuilt it and gave
+**SIGNOFF PASS** in `func`, `shift`, `capture` and `mbist` at SS, TT and FF,
+and `signoff run --release` passed (`runs/handoff.rst`).
 
-Release 1.1 is in progress and not signed off. Its layout is routing round
-8 (`runs/route_round8.rst`): one new placement and routing round on the
-frozen RTL and outline, with the chains opened by the AHB flops, a split of
-group 3's wide tree branch, launching-side delay cells on memory data hold,
-a second VDD strap a repeat on M8 and M9, 1% spare cells and timing models
-that carry the sign-off's derates. `make signoff` on a clean clone of
-commit `b380539` built round 8 to GDS. Its full sign-off run
-(`build/signoff/record8`) passed every check but one: the clock slew at one
-flop's clock pin was 63.7 ps at TT against the 60 ps limit, since the tree
-builder had hung that flop on a leaf buffer 43 um away. A routed ECO
-stage that moved such flops onto a nearer leaf of the same tree stopped on
-a pin without an access point (DRT-1231) and was taken out again, so main
-builds round 8 as run above, with the clock-slew item in
-`signoff/pending`. The same move belongs in the tree stage, ahead of
-routing, in the next round.
+Release 1.1 is in progress and not released. Main builds routing round 9
+(`runs/route_round9.rst`), one new placement and routing round on the
+frozen RTL and outline. `make signoff` on a clean clone of commit
+`36e8133` built it to GDS, and its full sign-off failed only on a stale
+pending row of round 8. With that row removed (commit `5917984`), the
+record run on the same layout (`build/signoff/record9`) gave **SIGNOFF
+PASS** in every mode and corner. Every layout check and hand-off target of
+the clone passed, the hand-off reports once their parser was mended
+(commit `7bc29c0`). Five of the six targets of release 1.1 are met on round
+9. The sixth, skew within a shift group, is missed: group 3 reads 69.0 ps
+at FF against 64 ps, where round 8 read 56.9 ps. `signoff run --release`
+on the clone's build gave SIGNOFF PASS (the lock is compared only in the
+working checkout, where the record run passed it). Until the skew target is
+met, or three different attempts have missed it, release 1.1 is not
+declared.
 
-The figures of round 8 come from that layout (flow of commit `b380539`;
-the later commits change views, scripts and documents only): its full
-sign-off run, and the project's scripts and `make check-views` on it. The
-table gives each release 1.1 target against round 8 and release 1.0.
+The figures below come from round 9's layout (flow of commit `5887729`,
+built from `36e8133`; the later commits change records and documents
+only): its full sign-off runs, and the project's scripts and
+`make check-views` on it. The table gives each release 1.1 target against
+round 9, round 8 and release 1.0.
 
-| Target of release 1.1 | Target | Round 8 | Release 1.0 | Run |
-|---|---|---|---|---|
-| Hold at FF, every mode | at least +10 ps | +9.2 ps (every mode) | +5.4 ps (`shift`), +8.1 ps (`func`, `mbist`) | full sign-off |
-| Setup at SS, every mode | at least +10 ps | +3.7 ps (`func`, `mbist`), +8.5 ps (`capture`) | +10.9 ps | full sign-off |
-| Skew within each shift group | at most 64 ps | 56.9 ps (group 3, FF) | 68.0 ps (group 3, SS) | `scripts/check_stagger.tcl` |
-| Block's own IR at 1.25 times peak, each rail | at most 2.5% | 2.39% (`capture`, VSS), VDD 1.47% | 2.78% (`capture`, VDD) | `scripts/ir_modes.py`, sign-off `ir` |
-| Spare cells | about 1%, within 20 um of all logic | 696 cells (1.08%), 58 sets, 20.0 um | none | stitching stage |
-| Timing models against a derated block | no more slack, within the check's 8 ps | at most +6.5 ps over the derated block (38 of 38 checks) | up to 63 ps more slack | `make check-views` |
+| Target of release 1.1 | Target | Round 9 | Round 8 | Release 1.0 | Run |
+|---|---|---|---|---|---|
+| Hold at FF, every mode | at least +10 ps | +10.2 ps (`func`, `capture`, `mbist`), +10.5 ps (`shift`) | +9.2 ps | +5.4 ps (`shift`), +8.1 ps (`func`, `mbist`) | full sign-off |
+| Setup at SS, every mode | at least +10 ps | +15.0 ps | +3.7 ps | +10.9 ps | full sign-off |
+| Skew within each shift group | at most 64 ps | **69.0 ps** (group 3, FF; open) | 56.9 ps | 68.0 ps (group 3, SS) | `scripts/check_stagger.tcl` |
+| Block's own IR at 1.25 times peak, each rail | at most 2.5% | 2.41% (`capture`, VSS), VDD 1.49% | 2.39% | 2.78% (`capture`, VDD) | `scripts/ir_modes.py`, sign-off `ir` |
+| Spare cells | about 1%, within 20 um of all logic | 696 cells (1.06%), 58 sets, 20.0 um | 696 (1.08%) | none | stitching stage |
+| Timing models against a derated block | no more slack, within the check's 8 ps | at most +7.1 ps over the derated block (38 of 38 checks) | at most +6.5 ps (38 of 38) | up to 63 ps more slack | `make check-views` |
 
-Two targets of release 1.1 are missed on round 8, beside the clock-slew
-item that keeps it from sign-off. Setup at SS fell from +10.9 to
-+3.7 ps: the worst path is the mask write into register file bank 2
-(`wdata_in` setup at SS +17.6 ps in release 1.0), whose launching flops'
-leaf buffer reads 105 ps of wire delay at global route, and the
-threshold-voltage ECO had no cell left to swap on it. Hold at FF reached
-+9.2 ps, short of 10, on a flop-to-flop path inside the mask store whose
-cells are all on setup paths under 25 ps. Each was tried once in this
-round; the causes are in `runs/route_round8.rst`.
+The mask write into register file bank 2, which set setup in round 8,
+keeps +20.3 ps of `wdata_in` setup at SS (+3.7 ps in round 8, +17.6 ps in
+release 1.0). Group 3's skew comes from one routed branch: the eleven leaf
+buffers below `clkbuf_4_13__f_u_checksum_unit.clk` arrive 92 to 93 ps
+after that buffer at FF, against 78 ps in round 8, from a driver that
+stands 37 um from their centre. Round 8 met the skew target with the same
+tree, so this is the first miss of it in release 1.1's rounds.
 
-The table gives every limit of the specification against round 8 and
+The table gives every limit of the specification against round 9 and
 release 1.0.
 
-| Target | Limit | Round 8 | Release 1.0 (7c) | Run |
+| Target | Limit | Round 9 | Release 1.0 (7c) | Run |
 |---|---|---|---|---|
 | Sustained throughput | at least 1,000 beats per kcycle | 1,000 | 1,000 | bench `+test=workload` |
 | Latency, last beat in to first beat out | at most 16 cycles | 15 | 15 | bench `+test=workload` |
@@ -74,50 +73,47 @@ release 1.0.
 | Bench runs on both netlists | all pass | 24 of 24 | 24 of 24 | full sign-off (`gatesim`) |
 | Coverage of RTL lines and branches | 90% each | 99.2%, 98.9% | 99.2%, 98.9% | full sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | full sign-off, `runs/mutants.rst` |
-| Cells | about 60,200 (corrected estimate) | 60,171 synthesized, 64,366 placed | 60,182 | synthesis, specification section 10 |
+| Cells | about 60,200 (corrected estimate) | 60,171 synthesized, 65,942 placed | 60,182 | synthesis, specification section 10 |
 | `TRACKER_SLOTS` | 36 to 48, nearest the first estimate | 36 | 36 | `runs/synth_first.rst` |
 | Die area | at most 54,672 um2 | 54,672 um2 | 54,672 um2 | full sign-off (goal) |
-| Setup, every mode and corner | no violation | +3.7 ps (func, SS) | +10.9 ps (capture, SS) | full sign-off |
-| Hold, every mode and corner | no violation | +9.2 ps (FF) | +5.4 ps (shift, FF) | full sign-off |
+| Setup, every mode and corner | no violation | +15.0 ps (SS) | +10.9 ps (capture, SS) | full sign-off |
+| Hold, every mode and corner | no violation | +10.2 ps (FF) | +5.4 ps (shift, FF) | full sign-off |
 | Slew limit 320 ps | every pin | met | met | full sign-off |
-| Clock slew 60 ps at TT | every clock pin | **63.7 ps, one pin** (open) | 39.9 ps | full sign-off |
-| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 38.0 ps | 33.0 ps | full sign-off |
-| Static IR, func workload | 2.4% | 1.84% at 69.0 mW | 1.83% at 68.8 mW | full sign-off |
-| Static IR at 1.25 times peak | 3% | shift 0.28/0.45%, capture 1.47/2.39%, mbist 1.63/2.05% (VDD/VSS) | shift 0.53/0.44%, capture 2.78/2.36%, mbist 2.47/2.03% | `make check-ir` |
-| Shift stagger at TT | 360 to 440 ps | 371.9, 405.5, 379.0 ps | 378.3, 421.3, 395.6 ps | `make check-stagger` |
-| Skew within a shift group | 80 ps at every corner | 56.9 ps (group 3, FF) | 68.0 ps (group 3, SS) | `make check-stagger` |
+| Clock slew 60 ps at TT | every clock pin | 46.0 ps | 39.9 ps | full sign-off |
+| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 28.6 ps | 33.0 ps | full sign-off |
+| Static IR, func workload | 2.4% | 1.85% at 69.3 mW | 1.83% at 68.8 mW | full sign-off |
+| Static IR at 1.25 times peak | 3% | shift 0.29/0.45%, capture 1.49/2.41%, mbist 1.63/2.06% (VDD/VSS) | shift 0.53/0.44%, capture 2.78/2.36%, mbist 2.47/2.03% | `make check-ir` |
+| Shift stagger at TT | 360 to 440 ps | 363.9, 433.0, 372.4 ps | 378.3, 421.3, 395.6 ps | `make check-stagger` |
+| Skew within a shift group | 80 ps at every corner | 69.0 ps (group 3, FF) | 68.0 ps (group 3, SS) | `make check-stagger` |
 | Scan chains | 16, balanced to one flop, 4 a group | 16 of 513 or 514 | the same | stitching stage, `make check-chains` |
 | Scan simulation (load, capture, unload) | every chain | pass | pass | `make scan-sim` |
-| Four-state run of the final netlist | no unknown control output | **fail** (open) | pass | `make gate-xcheck` |
-| Hold buffers and delay cells | under 8% of cell area | 1.09% | 1.34% | `make check-floorplan-routed` |
-| SLVT share of cells | at most 35% | 15.9% | 14.4% | `make check-floorplan-routed` |
-| Utilisation of the L area | 53% within a point | 52.5% | 52.2% | `make check-floorplan-routed` |
+| Four-state run of the final netlist | no unknown control output | pass | pass | `make gate-xcheck` |
+| Hold buffers and delay cells | under 8% of cell area | 2.35% | 1.34% | `make check-floorplan-routed` |
+| SLVT share of cells | at most 35% | 15.5% | 14.4% | `make check-floorplan-routed` |
+| Utilisation of the L area | 53% within a point | 52.8% | 52.2% | `make check-floorplan-routed` |
 | DRC (kit deck), LVS, router rules | clean | pass | pass | full sign-off |
-| Power at the functional workload | (recorded) | 69.0 mW | 68.8 mW | full sign-off |
+| Power at the functional workload | (recorded) | 69.3 mW | 68.8 mW | full sign-off |
 
 ## Closed and open
 
-Closed by round 8 and its scripts: no scan hop runs from a core tree into
-the AHB tree (the stitching stage fails on one); group 3's wire-bound
-branch is split in the tree stage, and every group's skew is within 64 ps;
-the VDD drop at the hub is found on M8 and at the memory halo and mended,
-so every mode's own drop is within 2.5%; spare cells stand on a grid over
-the L, with their table written by `make spare-table`; the timing models
-carry the sign-off's derates, `make check-views` compares them with a
-derated block (38 of 38 on round 8), and `make check-views-fault`
-rejected an underated model on release 1.0's layout;
-`make ir-placed` runs the IR script on the tree stage's database.
+Closed by rounds 8 and 9 and their scripts: no scan hop runs from a core
+tree into the AHB tree (the stitching stage fails on one); the tree stage
+splits the widest wire-bound branch and moves a flop hung on a far leaf
+buffer to a nearer one, so every clock pin is within its slew limit; the
+global-route stage gives memory data pins and scan inputs short of hold a
+delay cell, and the threshold ECO puts back a hold swap that costs setup,
+so setup and hold at FF and SS meet the release's 10 ps; the VDD drop at
+the hub is found on M8 and at the memory halo and mended, so every mode's
+own drop is within 2.5%; spare cells stand on a grid over the L, with their
+table written by `make spare-table`; the timing models carry the
+sign-off's derates, and `make check-views` compares them with a derated
+block; the four-state gate-level run sets negative SDF delays to zero,
+which Icarus never lands (the cause of round 8's unknown outputs).
 
-Open, in `signoff/pending` and here: the clock-pin slew of one flop (63.7
-ps at TT against 60 ps), so round 8 is not signed off; setup at SS (+3.7
-ps against the release's 10 ps) and hold at FF (+9.2 ps against 10 ps);
-the four-state run of round 8's netlist with SDF delays, which shows
-`m_axis_tvalid`, `m_axis_tlast` and `s_axis_tready` unknown from 275.5 ns
-and runs into its time-out (release 1.0's netlist passed in 53 s; the
-sign-off's gate-level runs without delays pass), cause not yet found; and
-the release itself, since `make signoff` from a clean clone and
-`signoff run --release` have not passed on a release 1.1 layout. The
-record `runs/signoff.csv` holds round 8's figures.
+Open, in `signoff/pending` and here: group 3's skew of 69.0 ps at FF
+against the release's 64 ps, and therefore the release itself, which is
+not declared though `signoff run --release` passed on round 9's build. The
+record `runs/signoff.csv` holds round 9's figures.
 
 Weaknesses found by reasoning and not by a failing run: the `carry` run's
 held-write triples, which catch mutant 101, hold their case only while the
@@ -126,7 +122,9 @@ third packet's second beat (`runs/mutants.rst`). The mutant survivors (4,
 20, 21 and 92) and why no bench run reaches them are listed in
 `runs/mutants.rst`. The IR script gives the spare flops the same toggle rate
 as the chained flops in `shift` and `capture`, though their outputs never
-change, which overstates those modes slightly.
+change, which overstates those modes slightly. The threshold ECO's own
+timing of the ingress handshake reads 26 ps more pessimistic than the
+sign-off's, since its port budget counts from another reference arrival.
 
 Not run: flat timing of the block inside a top level, LVS with a device
 deck (ASAP7 has none; the sign-off traces the GDS's metal to the cells'
@@ -186,7 +184,7 @@ targets included.
   covers each.
 - `doc/release_notes.rst`: release 1.0 and its known weaknesses.
 - `doc/design_review.rst` also names the findings T1 to T5 on the release
-  1.1 plan and the run of round 8 that covers each.
+  1.1 plan and the run of round 9 that covers each.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tb/README.rst`: the bench runs, and the gate-level scan simulation.
