@@ -674,6 +674,32 @@ def run_segments():
                 assert result.matches == 2, result.matches
                 case.send(frame, flow, gap=rng.randrange(2))
 
+    # The longest match, 19 digits with a separator between every two, whose
+    # run end is seen two bytes after its last digit. With the first digit in
+    # lane 10 and the end in lane 0 three beats later, the match reaches 38
+    # bytes behind the byte that ends it.
+    spaced = b"7 9 3-3-1-1-8-8 8-2 2-9-3-2-7 9-2 1 7"
+    assert len(spaced) == 37
+    for index, ending in enumerate((b"-x", b"--", b" -")):
+        packet = Packet(spaced + ending + filler(rng, 6), protocol="udp")
+        frame = packet.build()
+        assert frame.index(spaced) == 42 and frame[80:81] == ending[1:]
+        result = model.mask_frame(frame, 0, {})
+        assert sorted(result.masked) == [42 + 2 * n for n in range(15)], result.masked
+        case.send(frame, 320 + index, gap=1)
+        case.notes.append(f"19 digits from lane 10 ended by {ending.decode()!r}")
+    for lane in range(16):
+        for ending in (b"-x", b"--", b" -", b"x"):
+            protocol = rng.choice(("tcp", "udp"))
+            start = 42 if protocol == "udp" else 54
+            text = " ".join(make_pan(rng, 19)).encode()
+            prefix = (lane - start) % 16 + 16
+            packet = Packet(filler(rng, prefix) + text + ending + filler(rng, 5), protocol=protocol)
+            frame = packet.build()
+            result = model.mask_frame(frame, 0, {})
+            assert len(result.masked) == 15 and result.masked[0] % 16 == lane, result.masked
+            case.send(frame, 330 + lane, gap=rng.randrange(2))
+
     # Masking off, then on, with a PAN split across the change
     case.drain()
     case.counters(drain=False)
@@ -1292,7 +1318,7 @@ def run_bist(name, stuck):
         for macro, (word, bit, value) in enumerate(SINGLE_FAULTS):
             sequence.append(((FAULT_SINGLE, macro, word, bit, value), True))
     sequence.append(((0,), False))
-    for fault, fails in sequence:
+    for index, (fault, fails) in enumerate(sequence):
         case.sync()
         case.fault(*fault)
         case.stim.append(stim_word(S_MBIST, arg0=1))
@@ -1301,7 +1327,14 @@ def run_bist(name, stuck):
         case.ahb_idle(4)
         case.read("STATUS", 0b110 if fails else 0b010, mask=7)
         case.sync()
-        case.stim.append(stim_word(S_MBIST, arg0=0))
+        # The first failing run ends by a core reset, so mbist_done falls
+        # ahead of mbist_fail through the reset as well
+        if fails and index == 0:
+            case.core_reset(8)
+            case.stim.append(stim_word(S_MBIST, arg0=0))
+            case.wait_ready()
+        else:
+            case.stim.append(stim_word(S_MBIST, arg0=0))
         case.idle(8)
         case.sync()
         case.ahb_idle(4)

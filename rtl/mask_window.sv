@@ -48,9 +48,11 @@ module mask_window #(
   // ---------------------------------------------------------------------------
 
   // Slot j holds beat k-j of the current frame while beat k is at the input.
-  // A match reaches 37 bytes behind the current beat, so the oldest slot keeps
-  // digit flags, values and ordinals of lanes 11 to 15 only.
-  localparam int LOW_LANE = 11;
+  // A run's end is seen at the byte after it, which can follow a trailing
+  // separator, so a 37-byte match starts up to 38 bytes before that byte.
+  // The oldest slot therefore keeps digit flags, values and ordinals of
+  // lanes 10 to 15 only.
+  localparam int LOW_LANE = 10;
 
   logic [15:0] slot_digit   [1:3];
   logic [3:0]  slot_value   [1:3][16];

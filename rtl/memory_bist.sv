@@ -121,8 +121,15 @@ module memory_bist (
   assign descending = (element == 3'd3) || (element == 3'd4);
 
   // ---------------------------------------------------------------------------
-  // BIST bus and result
+  // BIST bus
   // ---------------------------------------------------------------------------
+
+  // The bus stays with BIST until mbist_done rises, so that s_axis_tready
+  // is low until then
+  localparam int RESULT_CYCLES = 4;
+
+  logic [RESULT_CYCLES-1:0] done_lead;
+  logic [RESULT_CYCLES-1:0] done_trail;
 
   always_ff @(posedge clk) begin
     if (rst || !armed) begin
@@ -133,18 +140,48 @@ module memory_bist (
       bist_addr    <= 8'd0;
       bist_pattern <= 1'b0;
       bist_check   <= 1'b0;
-      mbist_done   <= 1'b0;
-      mbist_fail   <= 1'b0;
     end else begin
-      bist_active  <= (state == CLEAR) || (state == RUN) || (state == DRAIN);
+      bist_active  <= (state == CLEAR) || (state == RUN) || (state == DRAIN) || ((state == DONE) && !(&done_lead));
       bist_clear   <= (state == CLEAR);
       bist_ce      <= (state == RUN);
       bist_we      <= (state == RUN) && write_op;
       bist_addr    <= descending ? ~count : count;
       bist_pattern <= pattern_op;
       bist_check   <= (state == RUN) && !write_op;
-      mbist_done   <= (state == DONE);
-      mbist_fail   <= (state == DONE) && (|bist_fail);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result order
+  // ---------------------------------------------------------------------------
+
+  // STATUS takes mbist_done and mbist_fail through separate synchronizer
+  // flops on hclk. mbist_fail therefore settles four cycles (3.6 ns) before
+  // mbist_done rises and keeps its value for four cycles after mbist_done
+  // falls, which is more than one hclk period plus the crossing's skew, so a
+  // read that shows done also shows the result.
+
+  always_ff @(posedge clk) begin
+    if (rst || !armed) begin
+      done_lead  <= '0;
+      mbist_done <= 1'b0;
+    end else begin
+      done_lead  <= {done_lead[RESULT_CYCLES-2:0], state == DONE};
+      mbist_done <= &done_lead;
+    end
+  end
+
+  // No reset, so that a core reset clears mbist_fail only after mbist_done
+  // has been low for four cycles
+  always_ff @(posedge clk) begin
+    done_trail <= {done_trail[RESULT_CYCLES-2:0], mbist_done};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && armed && (state == DONE)) begin
+      mbist_fail <= |bist_fail;
+    end else if (!mbist_done && !(|done_trail)) begin
+      mbist_fail <= 1'b0;
     end
   end
 

@@ -92,7 +92,7 @@ output_ns = [0.0, 0.5]
 scheme = "synchroniser"
 from   = ["u_ahb_registers.core_req", "u_ahb_registers.mask_enable", "u_core_registers.core_ack",
           "u_memory_bist.mbist_done", "u_memory_bist.mbist_fail", "u_reset_control.gen_group[0].reset_q"]
-reason = "request and acknowledge toggles, MASK_ENABLE and the STATUS bits cross through two-flop synchronizers"
+reason = "request and acknowledge toggles, MASK_ENABLE, the core reset flag and the BIST result cross through two-flop synchronizers; the BIST pair is ordered at its source, since mbist_fail settles four clk cycles (3.6 ns) before mbist_done rises and holds four cycles after it falls, more than one 2.0 ns hclk period plus the 0.89 ns crossing bound, so that a STATUS read that shows done also shows the result"
 
 [[crossing]]
 scheme = "qualified"

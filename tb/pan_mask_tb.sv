@@ -11,6 +11,7 @@ module pan_mask_tb;
   // ---------------------------------------------------------------------------
 
   localparam int STIM_DEPTH   = 16384;
+  localparam int RESULT_CYCLES = 4;
   localparam int EXPECT_DEPTH = 16384;
   localparam int AHB_DEPTH    = 2048;
   localparam int FRAME_DEPTH  = 4096;
@@ -1234,6 +1235,10 @@ module pan_mask_tb;
   bit     ready_seen = 1'b1;
   int     bist_high = 0;
   int     bist_low = 0;
+  int     fail_steady = 0;
+  int     done_low = 0;
+  logic   done_before = 1'b0;
+  logic   fail_before = 1'b0;
   bit     hresetn_before = 1'b1;
 
   always @(posedge clk) begin
@@ -1268,6 +1273,23 @@ module pan_mask_tb;
     if (resets_released > 0 && bist_low >= 16 && (mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
       fail("mbist_done or mbist_fail high without mbist_en");
     end
+
+    // BIST result order, which lets STATUS take both bits through separate synchronizers
+    if (resets_released > 0) begin
+      if (mbist_done === 1'b1 && done_before !== 1'b1
+          && (mbist_fail !== fail_before ? 0 : fail_steady) < RESULT_CYCLES) begin
+        fail($sformatf("mbist_done rose %0d cycles after mbist_fail settled, not %0d",
+                       mbist_fail !== fail_before ? 0 : fail_steady, RESULT_CYCLES));
+      end
+      if (mbist_fail !== fail_before && (mbist_done !== 1'b0 || done_low < RESULT_CYCLES)) begin
+        fail($sformatf("mbist_fail changed with mbist_done high or %0d cycles after it fell, not %0d",
+                       done_low, RESULT_CYCLES));
+      end
+    end
+    fail_steady <= mbist_fail === fail_before ? fail_steady + 1 : 1;
+    done_low <= mbist_done === 1'b0 ? done_low + 1 : 0;
+    done_before <= mbist_done;
+    fail_before <= mbist_fail;
 
     // Credits
     if (rst_n === 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1 && ready_seen) begin
