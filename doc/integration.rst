@@ -224,9 +224,10 @@ delay line.
 ``rst_n`` may be asserted at any time, is synchronized inside, and must stay
 low for at least 4 ``clk`` cycles. ``hresetn`` must be released
 synchronously to ``hclk`` and stay low for at least 2 ``hclk`` cycles. After
-``rst_n`` the block clears its flow table, and ``s_axis_tready`` rises about
-260 cycles after the release. The first frame after a core reset is dropped
-up to and including its TLAST if the reset cut it.
+``rst_n`` the block clears its flow table before ``s_axis_tready`` rises
+(specification, section 4.3). After every core reset, power-up included, the
+block drops the beats up to and including the first TLAST, whether or not
+the reset cut a frame, because it cannot tell.
 
 10. Bring-up
 ============

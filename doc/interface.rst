@@ -81,9 +81,10 @@ packed frame leaves with the ``tkeep`` it came with. A last beat whose
 
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``. It is low while
 ``rst_n`` is low, during the flow-table clear after reset, while memory BIST
-runs, and while the buffer (1,536 beats) or the length queue (160 frames) is
-full. A beat's credit comes back two cycles after the beat leaves at the
-egress. Beats past the 576th of a frame are accepted and dropped.
+runs, while the buffer (1,536 beats) is full and the next beat would be
+stored, and while the length queue (160 frames) is full and the next beat
+starts a frame. A beat's credit comes back two cycles after the beat leaves
+at the egress. Beats past the 576th of a frame are accepted and dropped.
 
 ``m_axis_tvalid`` stays high until the beat is taken, and the beat does not
 change while it waits. The egress may hold ``m_axis_tready`` low for any
@@ -100,15 +101,18 @@ An address phase is taken when ``s_ahb_hsel``, ``s_ahb_htrans[1]`` and
 wait states. A core register (the counters at ``0x010`` to ``0x028`` and
 ``COMMAND``) is read or written through a request and acknowledge handshake,
 with 4 to 8 wait states until the core side answers. An unmapped address
-reads zero, and a write to it or to a read-only register is ignored, both
-with an OKAY response and no wait states. A read of ``COMMAND`` returns
-zero.
+reads zero. A write to an unmapped address, to ``ID`` or to ``STATUS`` is
+ignored, with an OKAY response and no wait states. A write to a counter
+takes the core handshake (4 to 8 wait states, or ERROR while the core is in
+reset) and is then ignored. A read of ``COMMAND`` returns zero. Bits that
+the register table does not name read zero and are ignored on write.
 
 An ERROR response takes two cycles, the first with ``s_ahb_hreadyout`` low,
 as AHB-Lite requires. It is given to a core-register access while the core
 is in reset, and to one that is waiting when the core enters reset, both as
 seen through the two-stage synchronizer of the core reset. For 2 to 3
-``hclk`` cycles after a core reset ends, core accesses still get ERROR. A
+``hclk`` cycles after a core reset ends, core accesses still get ERROR,
+unless an AHB reset ended in that time (specification, section 4.3). A
 read that was taken by the core side just before a core reset may complete
 with the value from before the reset, and a ``COMMAND`` write answered with
 ERROR may still be performed once the core reset ends.
@@ -126,18 +130,31 @@ ERROR may still be performed once the core reset ends.
    0x014    ``FRAMES_OUT``        RO      0         frames sent
    0x018    ``FRAMES_PASSED``     RO      0         frames of a pass-through class
    0x01C    ``FRAMES_REWRITTEN``  RO      0         frames with a masked byte
-   0x020    ``PANS_MASKED``       RO      0         matches
+   0x020    ``PANS_MASKED``       RO      0         matches that masked a digit (none while
+                                                    ``MASK_ENABLE`` is low)
    0x024    ``FRAMES_TRUNCATED``  RO      0         frames cut at 9,216 bytes
    0x028    ``BEATS_DROPPED``     RO      0         beats dropped after a core reset
    0x040    ``COMMAND``           WO      --        bit 0 clears every counter
    =======  ====================  ======  ========  =============================================
 
 Counters are 32 bits and wrap. Each reads its value at the cycle the core
-side takes the request. ``MASK_ENABLE`` reaches the core through a
-synchronizer and is sampled on the first beat of each frame. With it low,
-frames are examined and flow state is kept, but no byte is masked and no
-checksum is changed. The ``STATUS`` bits come through synchronizers, so a
-change shows 2 to 3 ``hclk`` cycles later.
+side takes the request. ``FRAMES_IN`` counts at the stored frame's last
+beat, ``FRAMES_PASSED`` in the header walker, ``PANS_MASKED`` as the match is
+selected, ``FRAMES_REWRITTEN`` as the new checksum is formed,
+``FRAMES_TRUNCATED`` at the 576th beat and ``BEATS_DROPPED`` with each
+dropped beat, each by the tenth ``clk`` edge after the ingress beat that
+completes the event. ``FRAMES_OUT`` counts within two cycles after the
+frame's last beat leaves.
+
+``MASK_ENABLE`` reaches the core through a synchronizer and is sampled on
+the first beat of each frame. A frame whose first beat is taken up to the
+second ``clk`` edge after the ``hclk`` edge that ends the write's data phase
+uses the old value, and one taken at the fourth edge or later uses the new
+value. At the third edge it uses the new value unless the synchronizer's
+first stage resolves late. With ``MASK_ENABLE`` low, frames are examined and
+flow state is kept, but no byte is masked and no checksum is changed. The
+``STATUS`` bits come through synchronizers, so a change shows 2 to 3
+``hclk`` cycles later.
 
 4. Requests that meet
 =====================

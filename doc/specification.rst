@@ -114,8 +114,9 @@ IPv4 header checksum is not affected, since lengths stand.
 2.5 Ordering
 ------------
 
-Frames leave in the order in which they entered, with the same length and
-TKEEP, and with the TUSER of their first beat on every beat. The block is
+Frames leave in the order in which they entered, with the same length, with
+the same TKEEP when the frame is packed (interface specification, section
+2), and with the TUSER of their first beat on every beat. The block is
 store-and-forward: the first beat of a frame leaves after its last beat has
 entered. Without contention, the first beat leaves at most 16 cycles after
 the last beat entered.
@@ -179,24 +180,32 @@ clock pin pulses only in cycles in which that port is accessed.
 synchronizer on ``clk``. The core reset ends at the third rising edge of
 ``clk`` after ``rst_n`` rises: two edges pass the synchronizer and the third
 clears each group's reset register. The clock gates that the reset holds
-open pass that third edge and no later one. ``s_axis_tready`` is low at once while ``rst_n`` is
-low, and stays low until the flow table has been cleared, 256 cycles after
-the synchronized release. A core reset alone empties the packet buffer and
-the descriptor queue, loses every stored frame, clears the flow table and
-the counters, and ends any BIST run. ``m_axis_tvalid`` is low during the
-reset. The flow table takes no read or write while it is cleared, because
-``s_axis_tready`` is low then. On the AHB side, an access to a core register (``0x010`` and above)
-while the core is in reset, or that is waiting when the core enters reset,
-completes with an ERROR response. Registers in the ``hclk`` domain stay
-accessible.
+open pass that third edge and no later one. ``s_axis_tready`` is low at
+once while ``rst_n`` is low, and stays low until the flow table has been
+cleared. The first beat is taken at the 257th ``clk`` edge after the core
+reset ends (the 260th after ``rst_n`` rises), or one edge later when the
+release of ``rst_n`` meets the synchronizer's aperture. A core reset alone
+empties the packet buffer and the descriptor queue, loses every stored
+frame, clears the flow table and the counters, and ends any BIST run. If
+``mbist_en`` is still high, a new BIST run starts when the reset ends.
+``m_axis_tvalid`` is low during the reset. The flow table takes no read or
+write while it is cleared, because ``s_axis_tready`` is low then. On the AHB
+side, an access to a core register (the counters and ``COMMAND``) while the
+core is in reset, or that is waiting when the core enters reset, completes
+with an ERROR response. Registers in the ``hclk`` domain stay accessible.
 
 ``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB
 requires, so the slave takes it as a synchronous input and accepts a
-transfer in the first cycle after reset. During ``hresetn`` the slave drives
-``s_ahb_hreadyout`` high and ``s_ahb_hresp`` low. An AHB reset alone returns
-``CONTROL`` to its reset value and abandons any access in progress. The core
-keeps passing traffic. A handshake that the core side had started completes
-on that side, and the next access starts cleanly.
+transfer in the first cycle after reset. From the first ``hclk`` edge at
+which ``hresetn`` is low the slave drives ``s_ahb_hreadyout`` high and
+``s_ahb_hresp`` low. An AHB reset alone returns ``CONTROL`` to its reset
+value and abandons any access in progress. The core keeps passing traffic.
+A handshake that the core side had started completes on that side, and the
+next access starts cleanly. An AHB reset also restarts the ``hclk`` side's
+synchronizers of the core reset and the BIST bits. For up to 2 ``hclk``
+cycles after ``hresetn`` ends, ``STATUS`` can read zero, and a core-register
+access made then gets OKAY with the core's value once the core is out of
+reset, and ERROR only while the core is still in reset.
 
 .. table:: Minimum reset lengths
 
@@ -401,8 +410,9 @@ The length queue has 160 entries, enough for a 9,216-byte frame followed by
 60-byte frames at one beat per cycle: the long frame leaves about 590 cycles
 after its first beat, while 148 short frames arrive. Credits are taken at
 admission. A frame takes a length-queue credit with its first beat and a
-buffer credit with every beat, and ``s_axis_tready`` falls when either runs
-out. Credits return as the egress sends.
+buffer credit with every stored beat, and ``s_axis_tready`` falls before a
+beat that needs a credit that has run out. Credits return as the egress
+sends.
 
 6.3 Models
 ----------
@@ -418,11 +428,25 @@ cycle. A stuck-bit variant, selected by the testbench, serves the BIST test.
 
 With ``mbist_en`` high and ``test_mode`` low, memory BIST runs March C-
 (``⇕w0 ⇑r0w1 ⇑r1w0 ⇓r0w1 ⇓r1w0 ⇕r0``) on all eleven macros in parallel at the
-core clock. ``s_axis_tready`` is low during the run. The result is on
-``mbist_done`` and ``mbist_fail``, which hold until ``mbist_en`` falls, and
-in ``STATUS``. Each macro clock pin is gated by its access enable, because
-the kit's Liberty charges energy on every clock edge. The buffer contents
-are lost, so a core reset must follow a BIST run before traffic.
+core clock. ``mbist_en`` rises only while the block holds no frame, because
+the egress is not stopped and a stored frame would leave with what BIST
+wrote. ``s_axis_tready`` is low from the start of the run until
+``mbist_done`` rises. The result is on ``mbist_done`` and ``mbist_fail``,
+which hold until ``mbist_en`` falls, and in ``STATUS``.
+
+``mbist_fail`` takes its final value four ``clk`` cycles before
+``mbist_done`` rises and keeps it for four cycles after ``mbist_done``
+falls, because ``STATUS`` takes the two bits through separate synchronizer
+flops on ``hclk``. Four cycles (3.6 ns) exceed one ``hclk`` period (2.0 ns)
+plus the crossing's bound (888.9 ps), so every ``STATUS`` read that shows
+``mbist_done`` shows the run's ``mbist_fail``. ``mbist_done`` falls at the
+second ``clk`` edge after ``mbist_en`` falls, or as a core reset begins, and
+``mbist_fail`` five edges after ``mbist_done``. Otherwise both are low while
+``mbist_en`` is low.
+
+Each macro clock pin is gated by its access enable, because the kit's
+Liberty charges energy on every clock edge. The buffer contents are lost,
+so a core reset must follow a BIST run before traffic.
 
 7. Floorplan
 ============
@@ -459,6 +483,18 @@ The following table lists the changes made since the freeze.
    whether bits 15 to 2 are    synthesis and still missed by 10.3 ps. The count
    all ones                    is unchanged, and the bench passes as before
                                (60,182 cells at synthesis).
+   The mask window's oldest    A 19-digit match with a separator between every two
+   beat keeps lane 10 as       digits, whose run end is seen two bytes after its
+   well as lanes 11 to 15      last digit, starts 38 bytes before that byte. With
+                               its first digit in lane 10 and the end in lane 0
+                               three beats later, the first digit left unmasked
+                               and the checksum was corrected for 14 digits.
+   ``mbist_fail`` settles      ``STATUS`` takes ``mbist_done`` and ``mbist_fail``
+   four cycles before          through separate synchronizer flops, and both rose
+   ``mbist_done`` rises and    on one ``clk`` edge, so one read could show the run
+   holds four cycles after     done without its fail bit. ``s_axis_tready`` stays
+   it falls, and BIST keeps    low until ``mbist_done`` rises, as before.
+   the bus until then
    ==========================  ====================================================
 
 .. table:: Frozen outline
@@ -537,8 +573,9 @@ every macro idle with its gate closed. Flops are swapped to
 
 The D input of a scan flop is deselected in shift, but the kit's Liberty
 keeps an unconditional hold arc on it. The ``shift`` constraints therefore
-cut hold checks into scan-flop D pins and idle macro inputs, and keep them
-on scan inputs, clock-gate enables and non-scan flops.
+cut hold checks into scan-flop D pins only, and keep them on scan inputs,
+clock-gate enables and non-scan flops. The macros need no exception,
+because ``test_mode`` holds their clock gates closed.
 
 8.2 Power grid
 --------------
@@ -563,10 +600,12 @@ the limit at the functional workload's power is 2.4%.
 ====================
 
 The length queue and the tracker are sized in sections 5.3 and 6.2. The
-buffer holds two jumbo frames. A mask word is final 37 bytes behind the
-newest run end (19 digits and 18 separators), so the mask window holds four
-beats. The flow table needs 2 accesses for each packet of three beats or
-more, against one a cycle on each of two macros.
+buffer holds two jumbo frames. The longest match is 37 bytes (19 digits and
+18 separators), and the byte at which its run end is seen can follow one
+more separator. A mask word is therefore final 38 bytes behind the byte that
+ends the newest run, so the mask window holds four beats, of which the
+oldest keeps lanes 10 to 15. The flow table needs 2 accesses for each packet
+of three beats or more, against one a cycle on each of two macros.
 
 10. Size
 ========
