@@ -142,3 +142,29 @@ and the run of release 1.1's layout, routing round 9, that covers each.
                    would derate twice once they are derated.           with and without the sign-off's derates. The        block's) and ``make check-views-fault`` with
                                                                        integration notes withdraw the top's derate.        an underated model
    ====  ========  ==================================================  ==================================================  ============================================
+
+4. Faults found at the ports
+============================
+
+A reading of the design's behaviour at its ports and crossings against the
+specification, after release 1.0, found two faults of the RTL. Both are
+fixed in the RTL (specification, section 7) and covered as the following
+table gives. On the RTL before the fix, each cover run fails.
+
+.. table:: Faults found at the ports
+
+   ====  ========  ==================================================  ==================================================  ============================================
+   #     Severity  Failing case                                        Fix                                                 Cover
+   ====  ========  ==================================================  ==================================================  ============================================
+   U1    serious   A 19-digit match with a separator between every     The mask window's oldest beat keeps lanes 10 to     bench ``test=segments``: that frame with
+                   two digits, its first digit in lane 10 and its      15, since a match reaches 38 bytes behind the       each ending, and fully separated 19-digit
+                   run ended by ``-x``, ``--`` or space and hyphen,    byte that ends its run (specification, section      matches from every lane with four endings,
+                   so that the end is seen in lane 0 three beats       9).                                                 on the RTL and both netlists
+                   later: the first digit leaves unmasked, and the
+                   checksum is corrected for 14 digits.
+   U2    serious   ``mbist_done`` and ``mbist_fail`` rise on one       ``mbist_fail`` settles four ``clk`` cycles before   bench ``test=bist_stuck``: the order at the
+                   ``clk`` edge and reach ``STATUS`` through separate  ``mbist_done`` rises and holds four after it        ports in every run, and a run ended by a
+                   synchronizer flops, so with wire skew or a late     falls, more than one ``hclk`` period plus the       core reset with ``mbist_en`` high; the
+                   first stage one read shows a failing run done       crossing's bound (specification, section 6.4).      crossing's reason in the sign-off
+                   and passing.                                                                                            configuration
+   ====  ========  ==================================================  ==================================================  ============================================

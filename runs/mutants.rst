@@ -273,3 +273,27 @@ is a functional edge of every group, 400 ps apart, so paths between groups
 race and no value can be expected of the RTL. On a netlist it shifts the
 chains. The netlist's scan simulation (``make scan-sim``) pulses the shift
 clock of every group and unloads every chain.
+
+Mask window and BIST result order
+=================================
+
+The mask window's oldest beat now keeps lane 10, and ``mbist_fail`` settles
+four cycles before ``mbist_done`` rises (specification, section 7). The
+check was run again with the twelve bench runs on that RTL (``make
+function``, commit ``4c88416``). The survivors are the same four. One
+mutant of the draw over all modules now falls in the new result logic, and
+the ``registers`` run catches it:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 139 s
+   14  all  caught  test=registers  rtl/memory_bist.sv:183: u_memory_bist.mbist_done inverted in '!mbist_done', in the logic of u_memory_bist.mbist_fail
+
+.. table:: Mutant results after the change
+
+   ========  ===========  ===========
+   Draw      Before       After
+   ========  ===========  ===========
+   all       27 of 30     27 of 30
+   control   19 of 20     19 of 20
+   ========  ===========  ===========
