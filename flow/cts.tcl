@@ -75,7 +75,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L 
 # and both on the driver's input net. Splitting every branch of 8 leaves or
 # more with its driver over 25 um away, seven in all, widened group 3's
 # spread at this stage from 36.5 to 46.0 ps at SS in a trial on round 8's
-# placement, so the rule keeps to the widest branches.
+# placement, so the rule keeps to the widest branches. The builder's dummy
+# loads (clkload) on such a net are not leaves. In round 10 one of them kept
+# an 18-leaf branch 35.5 um from its driver whole, and group 3's spread read
+# 46.5 ps at SS here (30.4 ps once split), so they are skipped and stay
+# beside the driver that keeps their net.
 set split_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -83,8 +87,13 @@ foreach inst [$block getInsts] {
   set output_net [[$inst findITerm Y] getNet]
   if {$output_net eq "NULL"} continue
   set leaves {}
+  set dummies {}
   foreach iterm [$output_net getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
     if {![string match clkbuf_leaf* [[$iterm getInst] getName]]} {
       set leaves {}
       break
@@ -120,6 +129,11 @@ foreach inst [$block getInsts] {
     set part_y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
     $buffer setLocation [expr {int($part_x)}] [expr {int($part_y)}]
     $buffer setPlacementStatus PLACED
+  }
+  foreach dummy $dummies {
+    lassign [$inst getLocation] x y
+    $dummy setLocation $x $y
+    $dummy setPlacementStatus PLACED
   }
   puts [format "FLOW: branch %s split, %d leaf buffers %.1f um from their driver, into %s" \
     $name [llength $leaves] $offset $split_name]
