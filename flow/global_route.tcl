@@ -158,6 +158,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
+# Setup on the buffers that this slew and fanout repair added
+# In round 10 it hung 24 loads of the egress ready fan-out, 30 um wide, on
+# one BUFx2 (130 ps at SS), and the stage ended at -137 ps of setup after
+# -24 ps before it. Buffer removal is skipped, so that the delay cells above
+# stay.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 10 -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
 check_placement -verbose
 connect_supplies
 check_antennas
