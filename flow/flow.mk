@@ -128,7 +128,7 @@ define flow_route_stage
 	  $(FLOW_ROUTE_OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(3).tcl
 endef
 
-.PHONY: stitch cts global_route detail_route eco shift_delay finish route
+.PHONY: stitch cts global_route detail_route eco finish route
 
 stitch: detail_place
 	$(call flow_route_stage,10_stitch,$(FLOW_BUILD)/9_detail_place.odb,stitch,flow/spares.tcl,0)
@@ -147,12 +147,8 @@ detail_route: global_route
 eco: detail_route
 	$(call flow_route_stage,14_eco,$(FLOW_BUILD)/13_detail_route.odb,eco,flow/extract.tcl flow/eco_shift.tcl flow/eco_report.tcl constraints/pan_mask_shift.sdc,1)
 
-# Delay cells on group 1's shift clock, placed and routed on the ECO's database
-shift_delay: eco
-	$(call flow_route_stage,14_shift_delay,$(FLOW_BUILD)/14_eco.odb,shift_delay,,1)
-
-finish: shift_delay
-	$(call flow_route_stage,15_finish,$(FLOW_BUILD)/14_shift_delay.odb,finish,,1)
+finish: eco
+	$(call flow_route_stage,15_finish,$(FLOW_BUILD)/14_eco.odb,finish,,1)
 	$(FLOW_STAGE) $(FLOW_BUILD)/6_final.gds.hash $(FLOW_BUILD)/6_final.gds \
 	  -- $(FLOW_BUILD)/6_final.def flow/stream.sh -- \
 	  flow/stream.sh $(FLOW_BUILD) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
@@ -161,9 +157,9 @@ route: finish
 
 # Picture of the routed layout, fill left out
 .PHONY: route-picture
-route-picture: shift_delay
+route-picture: eco
 	mkdir -p $(FLOW_BUILD)/reports
-	env FLOW_INPUT=$(FLOW_BUILD)/14_shift_delay.odb FLOW_BOXES=$(FLOW_BUILD)/reports/routed_boxes.txt \
+	env FLOW_INPUT=$(FLOW_BUILD)/14_eco.odb FLOW_BOXES=$(FLOW_BUILD)/reports/routed_boxes.txt \
 	  openroad -exit -no_init flow/route_picture.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/reports/routed_boxes.txt $(FLOW_BUILD)/reports/routed.png
 
