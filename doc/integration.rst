@@ -14,8 +14,9 @@ port's MAC and PCS, which fill the north-east notch of its L-shaped outline,
 and feeds the switch core from its south edge. Ports, timing and registers
 are given in the interface specification, and the function in the
 specification. These notes describe the layout that the repository
-builds, routing round 9 (``runs/route_round9.rst``) for release 1.1,
-which passes the sign-off but is not yet released (see the README).
+builds, routing round 10b (``runs/route_round10.rst``), which passes the
+sign-off command but not yet every layout check of the project, and is not
+released (see the README).
 Release 1.0, round 7c, is the released layout, and its notes are those of
 the tree of commit ``27714f7``.
 
@@ -135,14 +136,14 @@ final views.
    ============  ============  ===========  ===========
    Model         Clock         Earliest     Latest
    ============  ============  ===========  ===========
-   ``func`` SS   ``clk``       278 ps       379 ps
-   ``func`` SS   ``hclk``      90 ps        100 ps
-   ``func`` TT   ``clk``       210 ps       303 ps
-   ``func`` TT   ``hclk``      66 ps        74 ps
-   ``func`` FF   ``clk``       171 ps       260 ps
+   ``func`` SS   ``clk``       283 ps       376 ps
+   ``func`` SS   ``hclk``      89 ps        100 ps
+   ``func`` TT   ``clk``       214 ps       288 ps
+   ``func`` TT   ``hclk``      65 ps        74 ps
+   ``func`` FF   ``clk``       173 ps       237 ps
    ``func`` FF   ``hclk``      52 ps        59 ps
-   ``shift`` SS  ``scan_clk``  329 ps       2,137 ps
-   ``shift`` FF  ``scan_clk``  180 ps       1,096 ps
+   ``shift`` SS  ``scan_clk``  341 ps       2,164 ps
+   ``shift`` FF  ``scan_clk``  187 ps       1,090 ps
    ============  ============  ===========  ===========
 
 The block was signed off with the port budgets of the interface
@@ -151,7 +152,7 @@ egress and 1.0 ns on AHB, each counted from the mean arrival of its clock
 at the block's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a
 4 fF load. ``make check-views`` times each model on a one-instance top with
 the same budgets and compares the boundary slack with the block's own
-timing at the clock pin (within 8 ps, largest difference 7.1 ps) and with
+timing at the clock pin (within 8 ps, largest difference 7.8 ps) and with
 the sign-off's. In ``shift``, the model's arcs are against ``scan_clk`` and
 carry the 400 ps stagger of each group's delay line.
 
@@ -171,21 +172,21 @@ used, and ``scripts/bumps.py`` writes them.
 The IR limit is 3% a rail at 1.25 times each mode's peak power. The block's
 own drop, from ideal bumps to its cells, is given in the following table
 for each mode. The drop from the supply to the bumps adds to it, so the top
-level's share of the 3% is what is left: 0.59 points in ``capture``.
+level's share of the 3% is what is left: 0.84 points in ``capture``.
 
 .. table:: Static IR drop of the block at 1.25 times peak power
 
    ===========  ==========  ==========  ==========  ==============
    Mode         Power       VDD         VSS         Left for the top
    ===========  ==========  ==========  ==========  ==============
-   ``func``     86.6 mW     2.31%       2.31%       0.69%
-   ``capture``  82.0 mW     1.49%       2.41%       0.59%
-   ``mbist``    71.0 mW     1.63%       2.06%       0.94%
-   ``shift``    16.2 mW     0.29%       0.45%       2.55%
+   ``func``     86.3 mW     1.89%       1.89%       1.11%
+   ``capture``  82.6 mW     1.53%       2.16%       0.84%
+   ``mbist``    70.7 mW     1.37%       1.94%       1.06%
+   ``shift``    16.3 mW     0.29%       0.41%       2.59%
    ===========  ==========  ==========  ==========  ==============
 
-The ``func`` figure is the sign-off's drop at the workload's power (69.3 mW,
-1.85%) scaled by 1.25, since static drop is linear in the currents. The
+The ``func`` figure is the sign-off's drop at the workload's power (69.0 mW,
+1.51%) scaled by 1.25, since static drop is linear in the currents. The
 test modes are the project's own IR script at 1.25 times their peak. Power
 of the memories is the specification's figure (2.8 mW for each 256x128 and
 1.2 mW for each 128x64 macro at full access), so every power and IR figure
@@ -195,8 +196,8 @@ reports with the worst region of each rail.
 8. Spare cells
 ==============
 
-The block holds 58 sets of spare cells for a later change in metal only,
-696 cells in all, about 1% of the cells. Each set has two inverters, two
+The block holds 60 sets of spare cells for a later change in metal only,
+720 cells in all, about 1% of the cells. Each set has two inverters, two
 buffers, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an AO22 to serve as
 a 2:1 mux, a scan flop and the tie cell that holds their inputs low. The
 cells are LVT, since a metal-only change cannot swap a threshold later.
@@ -248,7 +249,8 @@ mode change. The macros are idle whenever ``test_mode`` is high.
 
 Memory BIST runs when ``mbist_en`` is high and ``test_mode`` low. The tester
 waits for ``mbist_done`` (about 2,600 ``clk`` cycles) and then reads
-``mbist_fail``, which holds until ``mbist_en`` falls. BIST overwrites the
+``mbist_fail``, which is final four cycles before ``mbist_done`` rises and
+holds until ``mbist_en`` falls (specification, section 6.4). BIST overwrites the
 packet buffer, so ``rst_n`` must be applied before traffic.
 
 12. Not checked
@@ -269,4 +271,4 @@ The following were not checked, and the top should plan for them:
   pins and extracted no device.
 - Flat timing of the block inside the top was not run. Hold in flat timing
   can differ from the block's own by a few ps, against the block's hold
-  margins of 10.5 ps in ``shift`` and 10.2 ps in ``func`` at FF.
+  margins of 11.0 ps in ``shift`` and 9.7 ps in ``func`` at FF.

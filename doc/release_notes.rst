@@ -62,3 +62,18 @@ The following are known and listed in the run records:
   pipeline's latency could take the case away unseen.
 - The size is about 60,200 cells, against the first estimate of 48,000.
   The specification's size section gives the reason and the split by unit.
+
+4. Faults found after release
+=============================
+
+Two faults of the release 1.0 RTL were found at the ports and are mended
+on main (commit ``4c88416``, specification section 7):
+
+- A 19-digit match with a separator between every two digits, whose first
+  digit lies in lane 10 and whose run is ended two bytes after its last
+  digit with the end seen in lane 0 three beats later, leaves its first
+  digit unmasked, and the checksum is corrected for 14 digits.
+- ``STATUS`` can show ``mbist_done`` set with ``mbist_fail`` clear for one
+  read of a failing BIST run, since the two bits rise on one edge and cross
+  to ``hclk`` through separate synchronizer flops. The ``mbist_done`` and
+  ``mbist_fail`` ports themselves are correct in release 1.0.

@@ -616,7 +616,9 @@ gives 60,182 cells at ``TRACKER_SLOTS`` = 36 (7,161 um2 of standard cells
 and 12,079 um2 of macros). The planned size is therefore corrected to this
 measured figure, about 60,200 cells at 36 slots, which is the accepted
 setting nearest the first estimate. Like every cell figure of the plan, it is
-an estimate.
+an estimate. The RTL with the later changes of section 7 gives 60,809 cells
+at synthesis (routing round 10b), and the split below is that of the frozen
+RTL.
 
 The split by unit is given in the following table. It comes from a second
 synthesis of the same RTL with every module kept (``make synth-split``),
@@ -657,7 +659,7 @@ netlist, so the shares are the useful figures.
    clock and reset control, top      72        0.1%     with
                                                         ``core_registers``
    Total, hierarchy kept             64,912    100%     48,000
-   Total, flat (signed off)          60,182
+   Total, flat                       60,182
    ================================  ========  =======  ===============
 
 The slot count moves the total very little. A slot is a start offset, its two

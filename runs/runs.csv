@@ -28,3 +28,5 @@ route_round7b,signoff,60182,233.82,1.37,0.00,4.85,0,0,8560,52.2,runs/route_round
 route_round7c,signoff,60182,233.82,10.93,0.00,5.42,0,0,8560,52.2,runs/eco_margins.rst
 route_round8,signoff,60171,233.82,3.68,0.00,9.20,0,0,8663,52.5,runs/route_round8.rst
 route_round9,signoff,60171,233.82,15.02,0.00,10.25,0,0,8787,52.8,runs/route_round9.rst
+route_round10a,signoff,60809,233.82,-33.73,-0.73,6.64,0,0,8830,52.9,runs/route_round10.rst
+route_round10b,signoff,60809,233.82,16.08,0.00,9.73,0,0,8842,52.9,runs/route_round10.rst

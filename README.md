@@ -9,63 +9,57 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/route_round9.png" width="320" alt="Routed layout">
+<img src="runs/route_round10.png" width="320" alt="Routed layout">
 
-The picture is the routed layout of round 9 (standard cells blue, macros
+The picture is the routed layout of round 10b (standard cells blue, macros
 orange, pins red, fill left out) on the L-shaped outline; the port's MAC and
 PCS fill the north-east notch. The small isolated cells are the spare-cell
 sets.
 
-## Release status
+## Status
 
-Release 1.0 (routing round 7c, commit `27714f7`) is the signed-off and
-released layout. `make signoff` from a clean clone rebuilt it and gave
-**SIGNOFF PASS** in `func`, `shift`, `capture` and `mbist` at SS, TT and FF,
-and `signoff run --release` passed (`runs/handoff.rst`).
+Release 1.0 (routing round 7c, commit `27714f7`) is the released layout.
+Two faults of its RTL were found at the ports and are mended on main
+(commit `4c88416`, `doc/release_notes.rst` section 4): the first digit of a
+fully separated 19-digit match could leave unmasked, and `STATUS` could
+show a failing BIST run as done without its fail bit.
 
-Release 1.1 is in progress and not released. Main builds routing round 9
-(`runs/route_round9.rst`), one new placement and routing round on the
-frozen RTL and outline. `make signoff` on a clean clone of commit
-`36e8133` built it to GDS, and its full sign-off failed only on a stale
-pending row of round 8. With that row removed (commit `5917984`), the
-record run on the same layout (`build/signoff/record9`) gave **SIGNOFF
-PASS** in every mode and corner. Every layout check and hand-off target of
-the clone passed, the hand-off reports once their parser was mended
-(commit `7bc29c0`). Five of the six targets of release 1.1 are met on round
-9. The sixth, skew within a shift group, is missed: group 3 reads 69.0 ps
-at FF against 64 ps, where round 8 read 56.9 ps. `signoff run --release`
-on the clone's build gave SIGNOFF PASS (the lock is compared only in the
-working checkout, where the record run passed it). Until the skew target is
-met, or three different attempts have missed it, release 1.1 is not
-declared.
+Main builds routing round 10b (`runs/route_round10.rst`), a new placement
+and routing of that RTL on the frozen outline. `make signoff` on a clean
+clone built it: synthesis to stitching at commit `4c88416` (the first
+build, 10a, whose stage hashes the second matched), the tree stage to the
+ECO on the flow of commit `56e0bad`, and fill, the full sign-off, the
+layout checks and the hand-off targets at commit `b2c2f73`. The clone's
+full sign-off failed only on the record, which then held round 9's
+figures. The record run on the same layout in the working checkout
+(`signoff run signoff/pan_mask.toml -j 6 --record --out
+build/signoff/record10`) gave **SIGNOFF PASS** in `func`, `shift`,
+`capture` and `mbist` at SS, TT and FF, with the lock compared, and
+renewed `runs/signoff.csv`.
 
-The figures below come from round 9's layout (flow of commit `5887729`,
-built from `36e8133`; the later commits change records and documents
-only): its full sign-off runs, and the project's scripts and
-`make check-views` on it. The table gives each release 1.1 target against
-round 9, round 8 and release 1.0.
+**Round 10b is not signed off**, because one of the project's layout
+checks fails: the shift step from group 0 to group 1 reads 356.2 ps at
+TT against 360 to 440 ps (`make check-stagger`). Every other layout check
+passes. Release 1.1 is not declared.
 
-| Target of release 1.1 | Target | Round 9 | Round 8 | Release 1.0 | Run |
+The figures below come from round 10b's layout: its full sign-off runs and
+the project's scripts and hand-off checks on it. The commits after
+`b2c2f73` change records and documents only. The table gives each
+target of release 1.1 against round 10b, round 9 and release 1.0.
+
+| Target of release 1.1 | Target | Round 10b | Round 9 | Release 1.0 | Run |
 |---|---|---|---|---|---|
-| Hold at FF, every mode | at least +10 ps | +10.2 ps (`func`, `capture`, `mbist`), +10.5 ps (`shift`) | +9.2 ps | +5.4 ps (`shift`), +8.1 ps (`func`, `mbist`) | full sign-off |
-| Setup at SS, every mode | at least +10 ps | +15.0 ps | +3.7 ps | +10.9 ps | full sign-off |
-| Skew within each shift group | at most 64 ps | **69.0 ps** (group 3, FF; open) | 56.9 ps | 68.0 ps (group 3, SS) | `scripts/check_stagger.tcl` |
-| Block's own IR at 1.25 times peak, each rail | at most 2.5% | 2.41% (`capture`, VSS), VDD 1.49% | 2.39% | 2.78% (`capture`, VDD) | `scripts/ir_modes.py`, sign-off `ir` |
-| Spare cells | about 1%, within 20 um of all logic | 696 cells (1.06%), 58 sets, 20.0 um | 696 (1.08%) | none | stitching stage |
-| Timing models against a derated block | no more slack, within the check's 8 ps | at most +7.1 ps over the derated block (38 of 38 checks) | at most +6.5 ps (38 of 38) | up to 63 ps more slack | `make check-views` |
+| Hold at FF, every mode | at least +10 ps | **+9.7 ps** (`func`, `mbist`; open), +10.1 ps (`capture`), +11.0 ps (`shift`) | +10.2 ps | +5.4 ps (`shift`), +8.1 ps (`func`, `mbist`) | full sign-off |
+| Setup at SS, every mode | at least +10 ps | +16.1 ps | +15.0 ps | +10.9 ps | full sign-off |
+| Skew within each shift group | at most 64 ps | 53.2 ps (group 3, SS) | 69.0 ps | 68.0 ps | `scripts/check_stagger.tcl` |
+| Block's own IR at 1.25 times peak, each rail | at most 2.5% | 2.16% (`capture`, VSS), VDD 1.53% | 2.41% | 2.78% | `scripts/ir_modes.py`, sign-off `ir` |
+| Spare cells | about 1%, within 20 um of all logic | 720 cells (1.09%), 60 sets, 19.9 um | 696 (1.06%) | none | stitching stage |
+| Timing models against a derated block | no more slack, within the check's 8 ps | at most +7.8 ps over the derated block (38 of 38 checks) | at most +7.1 ps (38 of 38) | up to 63 ps more slack | `make check-views` |
 
-The mask write into register file bank 2, which set setup in round 8,
-keeps +20.3 ps of `wdata_in` setup at SS (+3.7 ps in round 8, +17.6 ps in
-release 1.0). Group 3's skew comes from one routed branch: the eleven leaf
-buffers below `clkbuf_4_13__f_u_checksum_unit.clk` arrive 92 to 93 ps
-after that buffer at FF, against 78 ps in round 8, from a driver that
-stands 37 um from their centre. Round 8 met the skew target with the same
-tree, so this is the first miss of it in release 1.1's rounds.
-
-The table gives every limit of the specification against round 9 and
+The table gives every limit of the specification against round 10b and
 release 1.0.
 
-| Target | Limit | Round 9 | Release 1.0 (7c) | Run |
+| Target | Limit | Round 10b | Release 1.0 (7c) | Run |
 |---|---|---|---|---|
 | Sustained throughput | at least 1,000 beats per kcycle | 1,000 | 1,000 | bench `+test=workload` |
 | Latency, last beat in to first beat out | at most 16 cycles | 15 | 15 | bench `+test=workload` |
@@ -73,47 +67,51 @@ release 1.0.
 | Bench runs on both netlists | all pass | 24 of 24 | 24 of 24 | full sign-off (`gatesim`) |
 | Coverage of RTL lines and branches | 90% each | 99.2%, 98.9% | 99.2%, 98.9% | full sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | full sign-off, `runs/mutants.rst` |
-| Cells | about 60,200 (corrected estimate) | 60,171 synthesized, 65,942 placed | 60,182 | synthesis, specification section 10 |
+| Cells | about 60,200 (corrected estimate) | 60,809 synthesized, 66,122 placed | 60,182 | synthesis, specification section 10 |
 | `TRACKER_SLOTS` | 36 to 48, nearest the first estimate | 36 | 36 | `runs/synth_first.rst` |
 | Die area | at most 54,672 um2 | 54,672 um2 | 54,672 um2 | full sign-off (goal) |
-| Setup, every mode and corner | no violation | +15.0 ps (SS) | +10.9 ps (capture, SS) | full sign-off |
-| Hold, every mode and corner | no violation | +10.2 ps (FF) | +5.4 ps (shift, FF) | full sign-off |
+| Setup, every mode and corner | no violation | +16.1 ps (SS) | +10.9 ps (capture, SS) | full sign-off |
+| Hold, every mode and corner | no violation | +9.7 ps (FF) | +5.4 ps (shift, FF) | full sign-off |
 | Slew limit 320 ps | every pin | met | met | full sign-off |
-| Clock slew 60 ps at TT | every clock pin | 46.0 ps | 39.9 ps | full sign-off |
-| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 28.6 ps | 33.0 ps | full sign-off |
-| Static IR, func workload | 2.4% | 1.85% at 69.3 mW | 1.83% at 68.8 mW | full sign-off |
-| Static IR at 1.25 times peak | 3% | shift 0.29/0.45%, capture 1.49/2.41%, mbist 1.63/2.06% (VDD/VSS) | shift 0.53/0.44%, capture 2.78/2.36%, mbist 2.47/2.03% | `make check-ir` |
-| Shift stagger at TT | 360 to 440 ps | 363.9, 433.0, 372.4 ps | 378.3, 421.3, 395.6 ps | `make check-stagger` |
-| Skew within a shift group | 80 ps at every corner | 69.0 ps (group 3, FF) | 68.0 ps (group 3, SS) | `make check-stagger` |
-| Scan chains | 16, balanced to one flop, 4 a group | 16 of 513 or 514 | the same | stitching stage, `make check-chains` |
+| Clock slew 60 ps at TT | every clock pin | 23.8 ps | 39.9 ps | full sign-off |
+| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 29.4 ps | 33.0 ps | full sign-off |
+| Static IR, func workload | 2.4% | 1.51% at 69.0 mW | 1.83% at 68.8 mW | full sign-off |
+| Static IR at 1.25 times peak | 3% | shift 0.29/0.41%, capture 1.53/2.16%, mbist 1.37/1.94% (VDD/VSS) | shift 0.53/0.44%, capture 2.78/2.36%, mbist 2.47/2.03% | `make check-ir` |
+| Shift stagger at TT | 360 to 440 ps | **356.2** (open), 419.7, 405.7 ps | 378.3, 421.3, 395.6 ps | `make check-stagger` |
+| Skew within a shift group | 80 ps at every corner | 53.2 ps (group 3, SS) | 68.0 ps (group 3, SS) | `make check-stagger` |
+| Scan chains | 16, balanced to one flop, 4 a group | 16 of 514 or 515 | 16 of 513 or 514 | stitching stage, `make check-chains` |
 | Scan simulation (load, capture, unload) | every chain | pass | pass | `make scan-sim` |
 | Four-state run of the final netlist | no unknown control output | pass | pass | `make gate-xcheck` |
-| Hold buffers and delay cells | under 8% of cell area | 2.35% | 1.34% | `make check-floorplan-routed` |
-| SLVT share of cells | at most 35% | 15.5% | 14.4% | `make check-floorplan-routed` |
-| Utilisation of the L area | 53% within a point | 52.8% | 52.2% | `make check-floorplan-routed` |
+| Hold buffers and delay cells | under 8% of cell area | 1.86% | 1.34% | `make check-floorplan-routed` |
+| SLVT share of cells | at most 35% | 17.5% | 14.4% | `make check-floorplan-routed` |
+| Utilisation of the L area | 53% within a point | 52.9% | 52.2% | `make check-floorplan-routed` |
 | DRC (kit deck), LVS, router rules | clean | pass | pass | full sign-off |
-| Power at the functional workload | (recorded) | 69.3 mW | 68.8 mW | full sign-off |
+| Power at the functional workload | (recorded) | 69.0 mW | 68.8 mW | full sign-off |
 
 ## Closed and open
 
-Closed by rounds 8 and 9 and their scripts: no scan hop runs from a core
-tree into the AHB tree (the stitching stage fails on one); the tree stage
-splits the widest wire-bound branch and moves a flop hung on a far leaf
-buffer to a nearer one, so every clock pin is within its slew limit; the
-global-route stage gives memory data pins and scan inputs short of hold a
-delay cell, and the threshold ECO puts back a hold swap that costs setup,
-so setup and hold at FF and SS meet the release's 10 ps; the VDD drop at
-the hub is found on M8 and at the memory halo and mended, so every mode's
-own drop is within 2.5%; spare cells stand on a grid over the L, with their
-table written by `make spare-table`; the timing models carry the
-sign-off's derates, and `make check-views` compares them with a derated
-block; the four-state gate-level run sets negative SDF delays to zero,
-which Icarus never lands (the cause of round 8's unknown outputs).
+Closed on main: the mask window's oldest beat keeps lane 10, so a match
+that reaches 38 bytes behind the byte that ends its run is masked whole;
+`mbist_fail` settles four `clk` cycles before `mbist_done` rises and holds
+four after it falls, so every `STATUS` read that shows the run done shows
+its result (bench runs `segments` and `bist_stuck`, each failing on the
+RTL before the change). The specification, the interface and the
+integration notes were corrected where they were false of the design's
+ports, and give the timing that verification needs (counters, `CONTROL`,
+resets, BIST). In the flow, the tree stage no longer lets the builder's
+dummy loads stop the split of a wide branch (group 3's spread at the tree
+stage 46.5 to 30.4 ps), and the global-route stage repairs setup after its
+last slew and fanout repair (setup at the stage's end -137 ps before,
+-17.5 ps after).
 
-Open, in `signoff/pending` and here: group 3's skew of 69.0 ps at FF
-against the release's 64 ps, and therefore the release itself, which is
-not declared though `signoff run --release` passed on round 9's build. The
-record `runs/signoff.csv` holds round 9's figures.
+Open, in `signoff/pending` and here: the shift step from group 0 to group 1
+(356.2 ps at TT against 360); hold at FF of 9.7 ps in `func` and `mbist`
+against release 1.1's 10 ps; and release 1.1 itself. One HB4 delay cell
+ahead of group 1's mux shift input moved the step to 388.5 ps on round
+10a's ECO database, but the router's second pass over the routed database
+stopped on a pin without access point (DRT-1231). That stage stands at
+commit `0e97c6b`, outside the flow; the cell needs to go in before
+detailed routing.
 
 Weaknesses found by reasoning and not by a failing run: the `carry` run's
 held-write triples, which catch mutant 101, hold their case only while the
@@ -122,9 +120,9 @@ third packet's second beat (`runs/mutants.rst`). The mutant survivors (4,
 20, 21 and 92) and why no bench run reaches them are listed in
 `runs/mutants.rst`. The IR script gives the spare flops the same toggle rate
 as the chained flops in `shift` and `capture`, though their outputs never
-change, which overstates those modes slightly. The threshold ECO's own
-timing of the ingress handshake reads 26 ps more pessimistic than the
-sign-off's, since its port budget counts from another reference arrival.
+change, which overstates those modes slightly. The BIST result order holds
+for an `hclk` period up to about 2.6 ns; a slower fabric clock would need a
+longer lead.
 
 Not run: flat timing of the block inside a top level, LVS with a device
 deck (ASAP7 has none; the sign-off traces the GDS's metal to the cells'
@@ -182,9 +180,11 @@ targets included.
   and IR budget for the top level.
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
-- `doc/release_notes.rst`: release 1.0 and its known weaknesses.
+- `doc/release_notes.rst`: release 1.0, its known weaknesses and the two
+  faults of its RTL found after it.
 - `doc/design_review.rst` also names the findings T1 to T5 on the release
-  1.1 plan and the run of round 9 that covers each.
+  1.1 plan and the run of round 9 that covers each, and the two faults
+  found at the ports (U1, U2) with the bench runs that cover them.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tb/README.rst`: the bench runs, and the gate-level scan simulation.
