@@ -229,5 +229,19 @@ spare cells in 60 sets.
 
    shift FF: 8216 scan hops, 0 between groups, worst hop 11.04 ps; AHB tree into group 0: 4 hops, worst 15.69 ps; group 0 into AHB tree: 0 hops, worst None
 
+``make layout-faults`` then ran on the clone's build of round 10b, and
+each check rejected its bad input:
+
+.. code-block:: text
+
+   PASS  scan-sim-fault
+   PASS  gate-xcheck-fault
+   PASS  check-ir-fault
+   PASS  check-stagger-fault
+   PASS  check-floorplan-routed-fault
+   PASS  check-views-fault
+   PASS  handoff-reports-fault
+   PASS  spare-table-fault
+
 Not run on round 10: flat timing inside a top level, and timing models for
 ``capture`` and ``mbist``, as for the earlier rounds.

@@ -40,7 +40,8 @@ renewed `runs/signoff.csv`.
 **Round 10b is not signed off**, because one of the project's layout
 checks fails: the shift step from group 0 to group 1 reads 356.2 ps at
 TT against 360 to 440 ps (`make check-stagger`). Every other layout check
-passes. Release 1.1 is not declared.
+and hand-off target passes, and each check of `make layout-faults` rejected
+its bad input on this build. Release 1.1 is not declared.
 
 The figures below come from round 10b's layout: its full sign-off runs and
 the project's scripts and hand-off checks on it. The commits after
