@@ -128,7 +128,7 @@ define flow_route_stage
 	  $(FLOW_ROUTE_OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(3).tcl
 endef
 
-.PHONY: stitch cts global_route detail_route eco finish route
+.PHONY: stitch cts global_route shift_delay detail_route eco finish route
 
 stitch: detail_place
 	$(call flow_route_stage,10_stitch,$(FLOW_BUILD)/9_detail_place.odb,stitch,flow/spares.tcl,0)
@@ -139,8 +139,12 @@ cts: stitch
 global_route: cts
 	$(call flow_route_stage,12_global_route,$(FLOW_BUILD)/11_cts.odb,global_route,flow/hold_select.tcl,1)
 
-detail_route: global_route
-	$(call flow_route_stage,13_detail_route,$(FLOW_BUILD)/12_global_route.odb,detail_route,,1)
+# One delay cell on group 1's shift clock, globally routed
+shift_delay: global_route
+	$(call flow_route_stage,12_shift_delay,$(FLOW_BUILD)/12_global_route.odb,shift_delay,,1)
+
+detail_route: shift_delay
+	$(call flow_route_stage,13_detail_route,$(FLOW_BUILD)/12_shift_delay.odb,detail_route,,1)
 
 # Timing ECO on the routed wires, then fill, final database, DEF, netlist and
 # the GDS with the platform's layer map
