@@ -141,10 +141,12 @@ report_check_types -max_slew -violators
 # A failing hold path gets one cell a round swapped to its next slower
 # flavour (SLVT to LVT, LVT to RVT), the one with the most setup slack, as
 # long as that slack stays above 25 ps. The launching flop counts too, since
-# a chain hop has no other cell. The target is 10 ps, so that the fast
-# corner keeps a margin for the coupling that sign-off adds and this session
-# does not see, and for the 4 to 6 ps that a block's hold loses in flat
-# timing at the top.
+# a chain hop has no other cell. The target is 10 ps of sign-off's slack,
+# so that the fast corner keeps a margin for the 4 to 6 ps that a block's
+# hold loses in flat timing at the top. This session reads the direct hops
+# of the tracker ring up to 0.23 ps more optimistic than sign-off (10.33
+# against 10.10 ps in round 10b, 10.02 against 9.93 ps in round 10c, where
+# sign-off's worst hold was that hop), so it slows against 1 ps more.
 #
 # The 25 ps guard is read before the round's swaps. In round 8 two flops
 # launching setup paths with some 25 ps to spare went from LVT to RVT for
@@ -155,7 +157,7 @@ report_check_types -max_slew -violators
 # output then reads under the setup threshold goes back to its flavour and
 # is not chosen again.
 set slower {SL L L R}
-set hold_target 10.0
+set hold_target 11.0
 set refused {}
 
 # One cell of each failing path, the one with the most setup slack above
