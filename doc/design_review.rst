@@ -113,7 +113,9 @@ The plan for release 1.1 (specification and implementation plan, section 10)
 was read against the requirements and the records of release 1.0, through
 ordinary operation, limits, mode changes and the budgets. The serious
 findings are listed in the following table with the fix taken in the plan
-and the run of release 1.1's layout, routing round 9, that covers each.
+and the run of routing round 9, the first layout built on the plan, that
+covers each. Release 1.1's layout, routing round 10d, passes the same
+checks and runs (``runs/route_round10.rst``).
 
 .. table:: Findings of the release 1.1 review
 

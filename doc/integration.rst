@@ -14,11 +14,9 @@ port's MAC and PCS, which fill the north-east notch of its L-shaped outline,
 and feeds the switch core from its south edge. Ports, timing and registers
 are given in the interface specification, and the function in the
 specification. These notes describe the layout that the repository
-builds, routing round 10b (``runs/route_round10.rst``), which passes the
-sign-off command but not yet every layout check of the project, and is not
-released (see the README).
-Release 1.0, round 7c, is the released layout, and its notes are those of
-the tree of commit ``27714f7``.
+builds, routing round 10d (``runs/route_round10.rst``), which is release
+1.1 (``doc/release_notes.rst``, section 5). Release 1.0, round 7c, is
+replaced, and its notes are those of the tree of commit ``27714f7``.
 
 2. Outline
 ==========
@@ -137,13 +135,13 @@ final views.
    Model         Clock         Earliest     Latest
    ============  ============  ===========  ===========
    ``func`` SS   ``clk``       283 ps       376 ps
-   ``func`` SS   ``hclk``      89 ps        100 ps
+   ``func`` SS   ``hclk``      88 ps        99 ps
    ``func`` TT   ``clk``       214 ps       288 ps
-   ``func`` TT   ``hclk``      65 ps        74 ps
+   ``func`` TT   ``hclk``      65 ps        73 ps
    ``func`` FF   ``clk``       173 ps       237 ps
-   ``func`` FF   ``hclk``      52 ps        59 ps
-   ``shift`` SS  ``scan_clk``  341 ps       2,164 ps
-   ``shift`` FF  ``scan_clk``  187 ps       1,090 ps
+   ``func`` FF   ``hclk``      52 ps        58 ps
+   ``shift`` SS  ``scan_clk``  342 ps       2,174 ps
+   ``shift`` FF  ``scan_clk``  188 ps       1,093 ps
    ============  ============  ===========  ===========
 
 The block was signed off with the port budgets of the interface
@@ -271,4 +269,4 @@ The following were not checked, and the top should plan for them:
   pins and extracted no device.
 - Flat timing of the block inside the top was not run. Hold in flat timing
   can differ from the block's own by a few ps, against the block's hold
-  margins of 11.0 ps in ``shift`` and 9.7 ps in ``func`` at FF.
+  margins of 12.1 ps in ``shift`` and 11.0 ps in ``func`` at FF.

@@ -77,3 +77,37 @@ on main (commit ``4c88416``, specification section 7):
   read of a failing BIST run, since the two bits rise on one edge and cross
   to ``hclk`` through separate synchronizer flops. The ``mbist_done`` and
   ``mbist_fail`` ports themselves are correct in release 1.0.
+
+5. Release 1.1
+==============
+
+Release 1.1 replaces release 1.0. Its RTL is that of commit ``4c88416``,
+which mends both faults of section 4, and its layout is routing round 10d
+(``runs/route_round10.rst``), placed and routed anew on the frozen outline.
+It is signed off in ``func``, ``shift``, ``capture`` and ``mbist`` at SS,
+TT and FF at 1.125 GHz, every layout check of the project passes, and
+``signoff run signoff/pan_mask.toml --release`` passes with nothing open.
+The hand-off views are those of section 2, and the README gives every
+target against its measured figure and the run that made it.
+
+Changes against release 1.0 that the top sees:
+
+- The first digit of a fully separated 19-digit match in the geometry of
+  section 4 is masked, and ``mbist_fail`` reaches its final value four
+  ``clk`` cycles before ``mbist_done`` rises and keeps it four cycles after
+  ``mbist_done`` falls (specification, section 6.4).
+- Hold at FF is +11.0 ps in ``func`` and ``mbist``, +11.1 ps in
+  ``capture`` and +12.1 ps in ``shift`` (release 1.0: +8.1 and +5.4 ps);
+  setup at SS is +12.0 ps.
+- Skew within a shift group is at most 54.2 ps (release 1.0: 68 ps).
+- The block's own IR drop at 1.25 times peak power is at most 2.16%
+  (``capture``, VSS), against 2.78% in release 1.0.
+- The timing models carry the sign-off's on-chip variation, and the top
+  must not derate them again (integration notes, section 5).
+- The block holds 60 sets of spare cells for a change in metal only
+  (integration notes, section 8).
+
+The weaknesses of section 3 that stand in release 1.1: the memories'
+typical-only views and specified power, the four surviving mutants, the
+``carry`` run's dependence on the pipeline's latency, and the size of about
+60,800 cells against the first estimate of 48,000.

@@ -540,8 +540,10 @@ the difference. Buffers track the tree across corners, where a delay line
 trimmed to the first routed layout, a 156 ps cell driving a long wire at
 the slow corner, missed group 0 by 85 ps. The copies are staggered by
 400 ps a group (0, 400, 800 and 1,200 ps, 360 to 440 ps apart at the
-typical corner) by delay lines of kit cells ahead of the muxes. The trees below the muxes are balanced to one
-insertion delay in ``func``.
+typical corner) by delay lines of kit cells ahead of the muxes. Group 0's
+tree is the deepest, so group 1's shift input has one more delay cell
+(``HB4xp67_ASAP7_75t_R``), which the layout places after global routing.
+The trees below the muxes are balanced to one insertion delay in ``func``.
 
 The top level clocks each unit from one group mux, as the following table
 gives, and the packet buffer from group 3.
@@ -617,8 +619,8 @@ and 12,079 um2 of macros). The planned size is therefore corrected to this
 measured figure, about 60,200 cells at 36 slots, which is the accepted
 setting nearest the first estimate. Like every cell figure of the plan, it is
 an estimate. The RTL with the later changes of section 7 gives 60,809 cells
-at synthesis (routing round 10b), and the split below is that of the frozen
-RTL.
+at synthesis (routing round 10d, release 1.1), and the split below is that
+of the frozen RTL.
 
 The split by unit is given in the following table. It comes from a second
 synthesis of the same RTL with every module kept (``make synth-split``),

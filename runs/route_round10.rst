@@ -13,7 +13,11 @@ before ``mbist_done`` rises. Both need the layout rebuilt, so the round
 starts from synthesis on the frozen outline. The first build (10a), on the
 flow of release 1.1's round 9, failed setup at SS and the shift stagger,
 and showed a third fault in the tree stage. Each cause was mended in the
-flow, and the second build (10b) is the layout that main builds.
+flow, and the second build (10b) passed the sign-off command but not the
+project's stagger check. The third build (10c) puts group 1's extra delay
+cell in ahead of detailed routing, and the fourth (10d) repeats its ECO
+with a hold target that allows for the ECO's view; 10d is the layout that
+main builds (section 6).
 
 1. Synthesis and placement
 ==========================
@@ -144,8 +148,8 @@ final one, as in round 9, and the stagger from group 0 to group 1 stays
 open. The cell belongs ahead of detailed routing, where the main route
 takes it, which needs a new run from the global-route stage.
 
-4. Sign-off and layout checks
-=============================
+4. Sign-off and layout checks (10b)
+===================================
 
 The clone's full sign-off of round 10b failed only on the record, which
 still held round 9's figures (excepted endpoints 12,840 against 12,823, and
@@ -211,8 +215,8 @@ stagger from ``scripts/check_stagger.tcl`` and the shares from
 Build 10a's hand-off targets were not run, since its layout had failed
 setup.
 
-5. Hand-off
-===========
+5. Hand-off (10b)
+=================
 
 ``make views``, ``make check-views``, ``make handoff-reports`` and
 ``make spare-table`` passed on round 10b. ``make check-views`` passed 38 of
@@ -230,6 +234,157 @@ spare cells in 60 sets.
    shift FF: 8216 scan hops, 0 between groups, worst hop 11.04 ps; AHB tree into group 0: 4 hops, worst 15.69 ps; group 0 into AHB tree: 0 hops, worst None
 
 ``make layout-faults`` then ran on the clone's build of round 10b, and
+each check rejected its bad input:
+
+.. code-block:: text
+
+   PASS  scan-sim-fault
+   PASS  gate-xcheck-fault
+   PASS  check-ir-fault
+   PASS  check-stagger-fault
+   PASS  check-floorplan-routed-fault
+   PASS  check-views-fault
+   PASS  handoff-reports-fault
+   PASS  spare-table-fault
+
+Not run on round 10: flat timing inside a top level, and timing models for
+``capture`` and ``mbist``, as for the earlier rounds.
+
+6. Third and fourth builds (10c, 10d)
+=====================================
+
+The third build (10c) ran on commit ``3cdb433`` from round 10b's
+global-route database, whose stage hashes it matched. A new stage between
+global and detailed routing (``flow/shift_delay.tcl``) locks every placed
+cell, places one ``HB4xp67_ASAP7_75t_R`` ahead of group 1's mux shift
+input and routes it globally; detailed routing then takes it with
+everything else, and ended with no router violation, as in 10b. The
+stage's placement moved no other cell:
+
+.. code-block:: text
+
+   FLOW: 1 delay cell ahead of group 1's shift input
+   stage.sh: build/flow/13_detail_route.odb done in 2936 s
+
+On the routed wires the cell moved group 1 by 56 ps against group 0 at TT,
+more than the 35 ps that it gave on build 10a's ECO database before
+detailed routing. Both steps are inside the window:
+
+.. code-block:: text
+
+   stagger  typical  group 0 to 1    412.4 ps  PASS (360 to 440 ps)
+   stagger  typical  group 1 to 2    368.3 ps  PASS (360 to 440 ps)
+   stagger  typical  group 2 to 3    405.3 ps  PASS (360 to 440 ps)
+
+Build 10c's full sign-off passed (SIGNOFF PASS, 28 passed), as did every
+layout check and hand-off target. Its hold at FF was +9.93 ps in ``func``,
+``capture`` and ``mbist``, on a direct hop of the tracker ring that the
+ECO had read at +10.02 ps and so left alone:
+
+.. code-block:: text
+
+   u_tracker_ring.stage_value[40]$_DFF_P_ -> u_tracker_ring.tr_value[40]$_DFF_P_   9.93 ps (sign-off), 10.02 ps (ECO's view)
+
+Round 10b's ECO had read the same kind of hop at +10.33 ps, where sign-off
+read +10.10 ps; its worst path at sign-off, into a memory's write data
+(+9.73 ps), read +7.26 ps in the ECO's view, and none of its cells had a
+slower flavour left. The ECO's view is thus up to 0.23 ps more optimistic
+than sign-off's on these hops, and the ECO's hold rounds now aim at 11 ps
+(commit ``e58d3bc``). The fourth build (10d) reran the ECO and everything
+after it on 10c's routed database:
+
+.. code-block:: text
+
+   FLOW: hold round 1, 282 endpoints under 11.0 ps, 205 cells slowed, 0 put back
+   FLOW: hold round 6, 6 endpoints under 11.0 ps, 1 cells slowed, 0 put back
+   FLOW: shift hold round 1, 0 endpoints under 11.0 ps, 0 cells slowed, 0 put back
+
+The ECO swaps flavours only, so the wires, the clock trees and the
+stagger are those of 10c.
+
+7. Sign-off, layout checks and hand-off (10d)
+=============================================
+
+``make signoff`` on a clean clone of commit ``e58d3bc``, whose stage
+hashes matched build 10c's stages up to detailed routing, ran the ECO,
+fill, the full sign-off, the layout checks and the hand-off targets, and
+passed all of them. The clone's full sign-off gave SIGNOFF PASS (28
+passed; the lock is not applicable in a clone). The record run on the same
+layout in the working checkout then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pan_mask: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +12.0 ps in ``func``, ``capture`` and ``mbist``, on the
+mask window's ``mw_delta_high`` (as in 10c). Hold at FF is +11.0 ps in
+``func`` and ``mbist``, +11.1 ps in ``capture`` and +12.1 ps in ``shift``.
+The layout checks gave:
+
+.. code-block:: text
+
+   PASS  scan-sim
+   PASS  gate-xcheck
+   PASS  check-ir
+   PASS  check-stagger
+   PASS  check-floorplan-routed
+   PASS  check-chains-final
+
+``make views``, ``make check-views``, ``make handoff-reports`` and
+``make spare-table`` passed. ``make check-views`` passed 38 of 38 checks;
+no derated model reads more than 7.8 ps of slack over the sign-off's
+(``func`` SS, egress output setup), and each model agrees with the block
+at the clock pin within 7.8 ps. The hold reports' worst slacks equal the
+sign-off's. In ``shift``, no scan hop runs between groups; four run from
+the AHB tree into group 0 and none the other way:
+
+.. code-block:: text
+
+   shift FF: 8216 scan hops, 0 between groups, worst hop 12.10 ps; AHB tree into group 0: 4 hops, worst 15.64 ps; group 0 into AHB tree: 0 hops, worst None
+
+The figures of rounds 10b, 10c and 10d are given in the following table.
+Timing, power and the ``func`` IR drop come from the full sign-off runs,
+the test modes' IR from ``scripts/ir_modes.py``, skew and stagger from
+``scripts/check_stagger.tcl`` and the shares from
+``scripts/check_floorplan.py``, each on the final layouts.
+
+.. table:: Rounds 10b, 10c and 10d
+
+   =============================================  ==================  ==================  ==================
+   Figure                                         Round 10b           Round 10c           Round 10d
+   =============================================  ==================  ==================  ==================
+   Setup, every mode, SS                          +16.1 ps            +12.0 ps            +12.0 ps
+   Hold, ``func``, ``mbist``, FF                  +9.7 ps             +9.9 ps             +11.0 ps
+   Hold, ``capture``, FF                          +10.1 ps            +9.9 ps             +11.1 ps
+   Hold, ``shift``, FF                            +11.0 ps            +11.6 ps            +12.1 ps
+   Shift stagger at TT                            356, 420, 406 ps    412, 368, 405 ps    412, 368, 405 ps
+   Largest skew within a shift group              53.2 ps (3, SS)     54.2 ps (3, SS)     54.2 ps (3, SS)
+   IR ``capture`` at 1.25 x peak, VDD / VSS       1.53% / 2.16%       1.53% / 2.16%       1.53% / 2.16%
+   IR ``func`` at the workload (sign-off)         1.51%               1.51%               1.51%
+   Clock-pin slew at TT                           23.8 ps             23.7 ps             23.7 ps
+   Port skew                                      29.4 ps             30.6 ps             30.6 ps
+   Power, ``func`` workload                       69.01 mW            69.01 mW            69.00 mW
+   Cells placed                                   66,122              66,123              66,123
+   Hold buffers and delay cells                   1.86%               1.86%               1.86%
+   SLVT share of cells                            17.5%               17.4%               17.4%
+   =============================================  ==================  ==================  ==================
+
+Setup fell from +16.1 to +12.0 ps between 10b and 10c with the new
+detailed route; the ECO's setup rounds aim at 10 ps of sign-off's slack,
+and both builds meet it.
+
+The picture of round 10d's routed layout is ``runs/route_round10d.png``
+(``make route-picture``); ``runs/route_round10.png`` is round 10b's.
+
+With the pending list emptied, ``signoff run signoff/pan_mask.toml
+--release`` in the working checkout compared the lock and the renewed
+record and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pan_mask: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make layout-faults`` then ran on the clone's build of round 10d, and
 each check rejected its bad input:
 
 .. code-block:: text

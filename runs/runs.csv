@@ -30,3 +30,5 @@ route_round8,signoff,60171,233.82,3.68,0.00,9.20,0,0,8663,52.5,runs/route_round8
 route_round9,signoff,60171,233.82,15.02,0.00,10.25,0,0,8787,52.8,runs/route_round9.rst
 route_round10a,signoff,60809,233.82,-33.73,-0.73,6.64,0,0,8830,52.9,runs/route_round10.rst
 route_round10b,signoff,60809,233.82,16.08,0.00,9.73,0,0,8842,52.9,runs/route_round10.rst
+route_round10c,signoff,60809,233.82,11.97,0.00,9.93,0,0,8842,52.9,runs/route_round10.rst
+route_round10d,signoff,60809,233.82,11.97,0.00,11.01,0,0,8842,52.9,runs/route_round10.rst

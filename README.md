@@ -9,58 +9,59 @@ control is an AHB-Lite slave. The block is implemented in ASAP7 at
 1.125 GHz (888.9 ps), with eleven SRAM macros, staggered-shift scan and
 memory BIST.
 
-<img src="runs/route_round10.png" width="320" alt="Routed layout">
+<img src="runs/route_round10d.png" width="320" alt="Routed layout">
 
-The picture is the routed layout of round 10b (standard cells blue, macros
+The picture is the routed layout of round 10d (standard cells blue, macros
 orange, pins red, fill left out) on the L-shaped outline; the port's MAC and
 PCS fill the north-east notch. The small isolated cells are the spare-cell
 sets.
 
 ## Status
 
-Release 1.0 (routing round 7c, commit `27714f7`) is the released layout.
-Two faults of its RTL were found at the ports and are mended on main
-(commit `4c88416`, `doc/release_notes.rst` section 4): the first digit of a
-fully separated 19-digit match could leave unmasked, and `STATUS` could
-show a failing BIST run as done without its fail bit.
+**Release 1.1 is routing round 10d** (`runs/route_round10.rst`, sections 6
+and 7), a new placement and routing on the frozen outline of the RTL of
+commit `4c88416`, which mends the two faults of release 1.0's RTL that were
+found at the ports (`doc/release_notes.rst`, section 4): the first digit of
+a fully separated 19-digit match could leave unmasked, and `STATUS` could
+show a failing BIST run as done without its fail bit. Release 1.0 (routing
+round 7c, commit `27714f7`) is replaced.
 
-Main builds routing round 10b (`runs/route_round10.rst`), a new placement
-and routing of that RTL on the frozen outline. `make signoff` on a clean
-clone built it: synthesis to stitching at commit `4c88416` (the first
-build, 10a, whose stage hashes the second matched), the tree stage to the
-ECO on the flow of commit `56e0bad`, and fill, the full sign-off, the
-layout checks and the hand-off targets at commit `b2c2f73`. The clone's
-full sign-off failed only on the record, which then held round 9's
-figures. The record run on the same layout in the working checkout
-(`signoff run signoff/pan_mask.toml -j 6 --record --out
-build/signoff/record10`) gave **SIGNOFF PASS** in `func`, `shift`,
+`make signoff` on clean clones built round 10d: synthesis to stitching at
+commit `4c88416`, the tree and global-route stages at commit `56e0bad`
+(round 10b), the shift-delay stage and detailed routing at commit
+`3cdb433` (round 10c), and the ECO, fill, the full sign-off, the layout
+checks and the hand-off targets at commit `e58d3bc`; each later clone's
+stage hashes matched the stages that it took over. The clone's full
+sign-off gave SIGNOFF PASS. The record run on the same layout in the
+working checkout (`signoff run signoff/pan_mask.toml -j 6 --record --out
+build/signoff/record11`) gave **SIGNOFF PASS** in `func`, `shift`,
 `capture` and `mbist` at SS, TT and FF, with the lock compared, and
-renewed `runs/signoff.csv`.
+renewed `runs/signoff.csv`. With `signoff/pending` empty, `signoff run
+signoff/pan_mask.toml -j 6 --release --out build/signoff/release11`, which
+allows nothing open, then gave **SIGNOFF PASS** (29 passed, the lock and
+the renewed record compared).
 
-**Round 10b is not signed off**, because one of the project's layout
-checks fails: the shift step from group 0 to group 1 reads 356.2 ps at
-TT against 360 to 440 ps (`make check-stagger`). Every other layout check
-and hand-off target passes, and each check of `make layout-faults` rejected
-its bad input on this build. Release 1.1 is not declared.
+Every layout check and hand-off target passes on round 10d, and each check
+of `make layout-faults` rejected its bad input on this build.
 
-The figures below come from round 10b's layout: its full sign-off runs and
+The figures below come from round 10d's layout: its full sign-off runs and
 the project's scripts and hand-off checks on it. The commits after
-`b2c2f73` change records and documents only. The table gives each
-target of release 1.1 against round 10b, round 9 and release 1.0.
+`e58d3bc` change records and documents only. The table gives each target
+of release 1.1 against round 10d, round 10b and release 1.0.
 
-| Target of release 1.1 | Target | Round 10b | Round 9 | Release 1.0 | Run |
+| Target of release 1.1 | Target | Round 10d | Round 10b | Release 1.0 | Run |
 |---|---|---|---|---|---|
-| Hold at FF, every mode | at least +10 ps | **+9.7 ps** (`func`, `mbist`; open), +10.1 ps (`capture`), +11.0 ps (`shift`) | +10.2 ps | +5.4 ps (`shift`), +8.1 ps (`func`, `mbist`) | full sign-off |
-| Setup at SS, every mode | at least +10 ps | +16.1 ps | +15.0 ps | +10.9 ps | full sign-off |
-| Skew within each shift group | at most 64 ps | 53.2 ps (group 3, SS) | 69.0 ps | 68.0 ps | `scripts/check_stagger.tcl` |
-| Block's own IR at 1.25 times peak, each rail | at most 2.5% | 2.16% (`capture`, VSS), VDD 1.53% | 2.41% | 2.78% | `scripts/ir_modes.py`, sign-off `ir` |
-| Spare cells | about 1%, within 20 um of all logic | 720 cells (1.09%), 60 sets, 19.9 um | 696 (1.06%) | none | stitching stage |
-| Timing models against a derated block | no more slack, within the check's 8 ps | at most +7.8 ps over the derated block (38 of 38 checks) | at most +7.1 ps (38 of 38) | up to 63 ps more slack | `make check-views` |
+| Hold at FF, every mode | at least +10 ps | +11.0 ps (`func`, `mbist`), +11.1 ps (`capture`), +12.1 ps (`shift`) | +9.7 ps | +5.4 ps (`shift`), +8.1 ps (`func`, `mbist`) | full sign-off |
+| Setup at SS, every mode | at least +10 ps | +12.0 ps | +16.1 ps | +10.9 ps | full sign-off |
+| Skew within each shift group | at most 64 ps | 54.2 ps (group 3, SS) | 53.2 ps | 68.0 ps | `scripts/check_stagger.tcl` |
+| Block's own IR at 1.25 times peak, each rail | at most 2.5% | 2.16% (`capture`, VSS), VDD 1.53% | 2.16% | 2.78% | `scripts/ir_modes.py`, sign-off `ir` |
+| Spare cells | about 1%, within 20 um of all logic | 720 cells (1.09%), 60 sets, 19.9 um | 720 | none | stitching stage |
+| Timing models against a derated block | no more slack, within the check's 8 ps | at most +7.8 ps over the derated block (38 of 38 checks) | at most +7.8 ps (38 of 38) | up to 63 ps more slack | `make check-views` |
 
-The table gives every limit of the specification against round 10b and
+The table gives every limit of the specification against round 10d and
 release 1.0.
 
-| Target | Limit | Round 10b | Release 1.0 (7c) | Run |
+| Target | Limit | Round 10d | Release 1.0 (7c) | Run |
 |---|---|---|---|---|
 | Sustained throughput | at least 1,000 beats per kcycle | 1,000 | 1,000 | bench `+test=workload` |
 | Latency, last beat in to first beat out | at most 16 cycles | 15 | 15 | bench `+test=workload` |
@@ -68,23 +69,23 @@ release 1.0.
 | Bench runs on both netlists | all pass | 24 of 24 | 24 of 24 | full sign-off (`gatesim`) |
 | Coverage of RTL lines and branches | 90% each | 99.2%, 98.9% | 99.2%, 98.9% | full sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | full sign-off, `runs/mutants.rst` |
-| Cells | about 60,200 (corrected estimate) | 60,809 synthesized, 66,122 placed | 60,182 | synthesis, specification section 10 |
+| Cells | about 60,200 (corrected estimate) | 60,809 synthesized, 66,123 placed | 60,182 | synthesis, specification section 10 |
 | `TRACKER_SLOTS` | 36 to 48, nearest the first estimate | 36 | 36 | `runs/synth_first.rst` |
 | Die area | at most 54,672 um2 | 54,672 um2 | 54,672 um2 | full sign-off (goal) |
-| Setup, every mode and corner | no violation | +16.1 ps (SS) | +10.9 ps (capture, SS) | full sign-off |
-| Hold, every mode and corner | no violation | +9.7 ps (FF) | +5.4 ps (shift, FF) | full sign-off |
+| Setup, every mode and corner | no violation | +12.0 ps (SS) | +10.9 ps (capture, SS) | full sign-off |
+| Hold, every mode and corner | no violation | +11.0 ps (FF) | +5.4 ps (shift, FF) | full sign-off |
 | Slew limit 320 ps | every pin | met | met | full sign-off |
-| Clock slew 60 ps at TT | every clock pin | 23.8 ps | 39.9 ps | full sign-off |
-| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 29.4 ps | 33.0 ps | full sign-off |
+| Clock slew 60 ps at TT | every clock pin | 23.7 ps | 39.9 ps | full sign-off |
+| Port registers near the mean clock arrival | 44.4 ps (func), 250 ps (shift) | 30.6 ps | 33.0 ps | full sign-off |
 | Static IR, func workload | 2.4% | 1.51% at 69.0 mW | 1.83% at 68.8 mW | full sign-off |
 | Static IR at 1.25 times peak | 3% | shift 0.29/0.41%, capture 1.53/2.16%, mbist 1.37/1.94% (VDD/VSS) | shift 0.53/0.44%, capture 2.78/2.36%, mbist 2.47/2.03% | `make check-ir` |
-| Shift stagger at TT | 360 to 440 ps | **356.2** (open), 419.7, 405.7 ps | 378.3, 421.3, 395.6 ps | `make check-stagger` |
-| Skew within a shift group | 80 ps at every corner | 53.2 ps (group 3, SS) | 68.0 ps (group 3, SS) | `make check-stagger` |
+| Shift stagger at TT | 360 to 440 ps | 412.4, 368.3, 405.3 ps | 378.3, 421.3, 395.6 ps | `make check-stagger` |
+| Skew within a shift group | 80 ps at every corner | 54.2 ps (group 3, SS) | 68.0 ps (group 3, SS) | `make check-stagger` |
 | Scan chains | 16, balanced to one flop, 4 a group | 16 of 514 or 515 | 16 of 513 or 514 | stitching stage, `make check-chains` |
 | Scan simulation (load, capture, unload) | every chain | pass | pass | `make scan-sim` |
 | Four-state run of the final netlist | no unknown control output | pass | pass | `make gate-xcheck` |
 | Hold buffers and delay cells | under 8% of cell area | 1.86% | 1.34% | `make check-floorplan-routed` |
-| SLVT share of cells | at most 35% | 17.5% | 14.4% | `make check-floorplan-routed` |
+| SLVT share of cells | at most 35% | 17.4% | 14.4% | `make check-floorplan-routed` |
 | Utilisation of the L area | 53% within a point | 52.9% | 52.2% | `make check-floorplan-routed` |
 | DRC (kit deck), LVS, router rules | clean | pass | pass | full sign-off |
 | Power at the functional workload | (recorded) | 69.0 mW | 68.8 mW | full sign-off |
@@ -100,19 +101,17 @@ RTL before the change). The specification, the interface and the
 integration notes were corrected where they were false of the design's
 ports, and give the timing that verification needs (counters, `CONTROL`,
 resets, BIST). In the flow, the tree stage no longer lets the builder's
-dummy loads stop the split of a wide branch (group 3's spread at the tree
-stage 46.5 to 30.4 ps), and the global-route stage repairs setup after its
-last slew and fanout repair (setup at the stage's end -137 ps before,
--17.5 ps after).
+dummy loads stop the split of a wide branch; the global-route stage
+repairs setup after its last slew and fanout repair; a stage between
+global and detailed routing puts one delay cell ahead of group 1's shift
+mux input, which brought the step from group 0 to group 1 from 356.2 to
+412.4 ps at TT; and the ECO's hold rounds aim at 11 ps in their own view,
+which brought hold at FF from +9.9 to +11.0 ps at sign-off.
 
-Open, in `signoff/pending` and here: the shift step from group 0 to group 1
-(356.2 ps at TT against 360); hold at FF of 9.7 ps in `func` and `mbist`
-against release 1.1's 10 ps; and release 1.1 itself. One HB4 delay cell
-ahead of group 1's mux shift input moved the step to 388.5 ps on round
-10a's ECO database, but the router's second pass over the routed database
-stopped on a pin without access point (DRT-1231). That stage stands at
-commit `0e97c6b`, outside the flow; the cell needs to go in before
-detailed routing.
+Open: nothing in `signoff/pending`. ECO scripts that the layout no longer
+uses stand under `flow/unused`, outside the build and CI: the shift delay
+on the routed database (runs at commit `0e97c6b`, where its detailed
+route stopped on DRT-1231) and the clock ECO (runs at commit `1ad4a8e`).
 
 Weaknesses found by reasoning and not by a failing run: the `carry` run's
 held-write triples, which catch mutant 101, hold their case only while the
@@ -123,7 +122,8 @@ third packet's second beat (`runs/mutants.rst`). The mutant survivors (4,
 as the chained flops in `shift` and `capture`, though their outputs never
 change, which overstates those modes slightly. The BIST result order holds
 for an `hclk` period up to about 2.6 ns; a slower fabric clock would need a
-longer lead.
+longer lead. The step from group 1 to group 2 (368.3 ps at TT) is 8.3 ps
+inside its window.
 
 Not run: flat timing of the block inside a top level, LVS with a device
 deck (ASAP7 has none; the sign-off traces the GDS's metal to the cells'
@@ -152,7 +152,7 @@ the floorplan check rejects a bad database, and the four-state Icarus run.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place` | ORFS synthesis, then the project's layout stages |
 | `make synth-split` | the cell count by unit, from a synthesis that keeps the hierarchy |
-| `make route` | scan stitching, clock trees, routing, ECO, fill and GDS |
+| `make route` | scan stitching, clock trees, global routing, the shift delay cell, detailed routing, ECO, fill and GDS |
 | `make route-picture` | the picture of the routed layout (`build/flow/reports/routed.png`) |
 | `make signoff` | every level from committed files to GDS, the full `signoff run`, `make layout-checks` and `make handoff` |
 | `make layout-checks` | scan simulation, four-state netlist run, IR per test mode, shift stagger and skew, floorplan and chains on the final layout |
@@ -181,8 +181,8 @@ targets included.
   and IR budget for the top level.
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
-- `doc/release_notes.rst`: release 1.0, its known weaknesses and the two
-  faults of its RTL found after it.
+- `doc/release_notes.rst`: release 1.0, its known weaknesses, the two
+  faults of its RTL found after it, and release 1.1.
 - `doc/design_review.rst` also names the findings T1 to T5 on the release
   1.1 plan and the run of round 9 that covers each, and the two faults
   found at the ports (U1, U2) with the bench runs that cover them.
